@@ -1,0 +1,300 @@
+Tiznit-PME specification
+========================
+
+Tiznit-PME is the multi-byte Shift-Or signature prefilter of the DPI network
+processor. One engine scans one reassembled payload stream at eight bytes per
+core cycle (68 Gb/s at 1.0625 GHz) against up to 2,048 pattern bits and
+reports every match, in byte order, as a 64-bit record. It is built in ASAP7
+and runs from SS, 0.63 V, 100 C to FF. The ports, registers and records are
+specified in the interface description (``doc/interface.rst``); this page is
+the design: units, pipeline, clocking, resets and floorplan.
+
+The algorithm is the multi-pattern Shift-Or of A High-speed Pattern Matching
+Acceleration System for Network Intrusion Prevention Systems, sections 3 and
+4, equations 3 to 5, with eight input bytes per cycle.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Slice partition, hardened
+     - ``pme_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - 16 ``fakeram_256x128`` macros, ``PATTERN_BITS`` pattern bits
+   * - Top
+     - ``pme_top``
+     - 1
+     - Payload path, merge, register port; no SRAM
+
+``PATTERN_BITS`` is a parameter of ``pme_slice`` (192 to 256, default 256).
+Every lane table is two macros at every size, so the engine holds 128
+macros.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 941 ps
+     - Payload path, slices, merge, registers, staging register
+   * - ``clk_axi``
+     - 1,882 ps
+     - AXI4-Lite slave and ``STATUS.CORE_RESET``
+   * - Shift
+     - 10 ns
+     - Both ports in mode ``shift``
+
+``clk_axi`` is ``clk_core`` divided by two at the source, with aligned rising
+edges, so the two domains are timed against each other as synchronous clocks
+and the design has no synchronizer. The two trees start at two ports and
+must be balanced, because their skew enters every path between the domains.
+
+Each domain has its own synchronous active-low reset. The top registers
+``rst_core_n`` once and sends the registered reset to the slices, which
+register it again before use, so a slice leaves reset two cycles after the
+top's port logic.
+
+Slice
+-----
+
+Ports
+~~~~~
+
+All inputs are captured in a flop near the pin and all outputs leave from a
+flop, so a path between the top and a slice has one whole cycle from flop to
+flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - Clock; reset from the top's reset flop
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - Scan; outputs tied low in the RTL
+   * - ``beat_valid``
+     - in
+     - A beat is sent this cycle
+   * - ``beat_data[63:0]``
+     - in
+     - Eight bytes, lane ``k`` in bits ``8k+7:8k``
+   * - ``beat_lanes[7:0]``
+     - in
+     - Lane valid bits
+   * - ``beat_first``
+     - in
+     - First beat of a packet
+   * - ``beat_number[9:0]``
+     - in
+     - Beat number, counting every beat sent since reset, modulo 1024
+   * - ``beat_credit``
+     - out
+     - One pulse for each beat that leaves the beat queue
+   * - ``match_valid``
+     - out
+     - A match entry is sent this cycle
+   * - ``match_beat[9:0]``, ``match_lane[2:0]``, ``match_bit[7:0]``
+     - out
+     - Position and pattern bit of the entry
+   * - ``match_credit``
+     - in
+     - One pulse for each entry that the top frees
+   * - ``progress_beat[9:0]``, ``progress_lane[2:0]``
+     - out
+     - Progress position (see `Progress`_)
+   * - ``reject_pulse``
+     - out
+     - One pulse for each rejected beat
+   * - ``cfg_valid``
+     - in
+     - Configuration request this cycle
+   * - ``cfg_op[2:0]``
+     - in
+     - 0 write entry, 1 read entry, 2 write ``B``, 3 write ``E``, 4 read
+       ``B``, 5 read ``E``
+   * - ``cfg_index[7:0]``, ``cfg_lane[2:0]``, ``cfg_word[2:0]``
+     - in
+     - Byte value, lane for reads, word for reads
+   * - ``cfg_wdata[255:0]``
+     - in
+     - Data for writes
+   * - ``cfg_done``
+     - out
+     - One pulse when a request has been carried out
+   * - ``cfg_rdata[31:0]``
+     - out
+     - Read word, valid with ``cfg_done``
+
+A slice accepts a new ``cfg_valid`` only after the previous request's
+``cfg_done``; the top never sends two at once.
+
+Beat queue and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+Beats are captured in the slice's input register and written to a beat queue
+of six entries, which the issue stage reads from the head; an empty queue is
+bypassed. A credit pulse leaves when a beat leaves the queue for the issue
+stage. The top starts with six credits for each slice and sends a beat only
+when every slice has a credit, which covers the loop from the top's
+broadcast register to the slice's queue and back, so a slice that never
+stalls never stops the broadcast.
+
+Issue, table read and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue stage holds the beat in its address register and drives each
+lane's byte to that lane's two macros (``u_low`` for bits 0 to 127 in the
+south row and ``u_high`` for bits 128 to 255 in the north row). The macro
+samples the address at the next edge and returns the 256-bit character
+position vector ``S_k`` of lane ``k`` within 218 ps. The compute stage uses
+the macro outputs directly; no register follows them.
+
+A beat sampled by the macros at edge ``n`` is computed in cycle ``n`` and
+commits at edge ``n+1``. If it is rejected (below), the reject flop is high
+in cycle ``n+1``, the beat computed in that cycle is discarded, and the
+macros sample the rejected beat again at edge ``n+2`` and the next one at
+``n+3``. The replay buffer therefore holds the last two beats sampled. The
+address multiplexer in front of the macros is steered only by registered
+signals.
+
+A configuration access takes the macros for one cycle. The issue stage
+sends no beat in that cycle, and the compute stage sees an empty slot.
+
+Compute
+~~~~~~~
+
+With ``T(-1)`` equal to all ones on the first beat of a packet and to ``R``
+otherwise, for each lane ``k`` from 0 to 7:
+
+- a valid lane gives ``T(k)[0] = S_k[0]`` and
+  ``T(k)[i] = S_k[i] | (T(k-1)[i-1] & B[i-1])`` for ``i > 0``;
+- an invalid lane gives ``T(k) = T(k-1)``;
+- the match bit is ``m[k][i] = ~T(k)[i] & E[i] & lane_valid[k]``.
+
+``R`` takes ``T(7)`` at the end of every cycle with a valid slot, and the
+saved state ``R_prev`` takes the old ``R``. When the reject flop is high,
+``R`` takes ``R_prev`` again instead.
+
+Match register and reject
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The match register ``M`` holds eight lanes of 256 bits and the beat number
+of the beat that filled it. Two flops describe it: ``m_any`` (``M`` holds a
+bit) and ``m_multi`` (it holds two or more). ``M`` is free in a cycle when
+``m_multi`` is low and either ``m_any`` is low or the match FIFO has room
+for the entry that leaves ``M`` in that cycle. All of these are registered.
+
+In a cycle with a valid slot that is not discarded:
+
+- if ``M`` is free, ``M`` takes the beat's match vector (zero or not) and
+  the beat commits;
+- if ``M`` is not free and the match vector is zero, the beat commits and
+  ``M`` is untouched;
+- if ``M`` is not free and the match vector is not zero, the reject flop is
+  set and the beat is read again.
+
+The beat's own matches reach only the D inputs of the reject flop, of
+``m_any`` and ``m_multi`` and of ``M``; no enable of ``R`` or ``M`` and no
+macro pin depends on them in the same cycle. A beat without matches never
+waits, and a single match costs no cycle.
+
+Encoder and match FIFO
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each cycle, when the FIFO has room, the encoder takes the lowest lane, then
+the lowest bit, from ``M``, clears it and writes its beat number, lane and
+bit into the match FIFO (eight entries). The FIFO sends its head to the top
+whenever the slice holds a match credit; the top starts with four credits
+for each slice.
+
+Progress
+~~~~~~~~
+
+Each slice reports a position (beat number and lane) below which it holds no
+match that the top cannot yet see. It is registered together with the match
+output, from:
+
+- the FIFO's head position, when the FIFO holds an entry that has not been
+  sent;
+- else ``M``'s beat and its lowest lane with a bit, when ``M`` holds a bit;
+- else the next beat to commit, lane 0.
+
+Positions are compared modulo 1024 beats, as serial numbers.
+
+Top
+---
+
+Payload path
+~~~~~~~~~~~~
+
+A two-entry input buffer takes words from the port (``in_ready`` is its
+registered not-full flag, gated by ``SCAN_ENABLE``). The gearbox splits each
+word into a low beat (bytes 0 to 7) and a high beat (bytes 8 to 15), drops
+the high beat of the last word when it has no enabled byte, and marks the
+first beat of each packet. The broadcast register sends one beat to all
+eight slices when every slice has a credit, numbers it, and enters the
+packet in the open-packet table.
+
+Open-packet table
+~~~~~~~~~~~~~~~~~
+
+Eight entries in order of arrival. An entry holds the tag, the packet's last
+beat number once known, its length in enabled bytes (saturating at
+2\ :sup:`24`-1) and its match count. A first beat waits for a free entry.
+The entry is freed when its end record leaves.
+
+Merge
+~~~~~
+
+The top keeps a queue of four entries for each slice, fed by the slices'
+match outputs, and the last progress position of each slice. The
+candidates are the head of each queue, as position, slice and bit, and the
+end record of the oldest open packet whose last beat is known, at the
+position just after its last beat and before any match there. The smallest
+candidate is sent when every slice whose queue is empty has reported
+progress past it. A slice's own head never waits for its own progress. The
+frontier, the smallest of the candidates and of the empty slices' progress,
+also drives the packet's running beat count, from which a match's byte
+offset is formed, and the stop rule of the broadcast.
+
+Register port
+~~~~~~~~~~~~~
+
+The AXI4-Lite slave runs on ``clk_axi``. It takes one access at a time into
+a request register and raises a request level. The core domain carries out
+the access once, raises a done level with the read data and response, and
+clears it when the request falls. The AXI side raises a new request only
+while done is low. It samples ``rst_core_n`` at each edge; when it sees the
+core in reset it accepts nothing, and a request without done completes with
+SLVERR.
+
+Clock gates
+-----------
+
+Clock gates stand in the RTL behind the wrapper ``pme_clock_gate``, with
+``scan_en`` as their test enable, for the masks, the staging register,
+``M``, ``R`` with ``R_prev``, and the FIFO storage.
+
+Test
+----
+
+The design has full scan. Scan flops are swapped in after the floorplan and
+stitched by location after a first global placement, in chains of at most
+600 flops that never mix clocks. Each slice has eight chains; the top has
+seven ``clk_core`` chains and one ``clk_axi`` chain.
