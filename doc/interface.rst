@@ -140,6 +140,7 @@ Words that break the rules are still accepted and scanned as follows:
      - Outcome
      - Counter
    * - Enables that are not a prefix, or a partial word without ``in_eop``
+       (an ``in_eop`` word with no enabled byte keeps the rules)
      - Only the enabled bytes are scanned. A byte whose enable is low is
        skipped, so the pattern state passes over it, and it still takes its
        offset.
@@ -195,7 +196,8 @@ same byte come out in ascending pattern index. No match is ever dropped.
      - Match count, bits 10:0
 
 The offset and the length saturate at 16,777,215 (2\ :sup:`24`-1), so every
-match at offset 16 MiB or later reports 16,777,215. The match count is the
+match at offset 16 MiB or later reports 16,777,215. Such records still leave
+in true byte order. The match count is the
 number of match records of the packet and saturates at 65,535. For a packet
 that keeps the enable rules, the length equals the offset of its last byte
 plus one.
@@ -324,8 +326,10 @@ value may stand at pattern bit ``i``. Bit ``i`` of the boundary mask ``B``
 is 0 at the last bit of each pattern, and bit ``i`` of the report mask
 ``E`` is 1 at the last bit of each pattern. A pattern of ``n`` bytes takes
 ``n`` consecutive bits of one slice, and its first byte takes the lowest.
-Unused bits have table bits of 1 and ``E`` bits of 0. The no-match value of
-a table entry is all ones.
+Unused bits have table bits of 1 and ``B`` and ``E`` bits of 0. ``B`` must
+be 0 there, because a state bit of 1 passed on from an unused bit would
+block the pattern that follows it. The no-match value of a table entry is
+all ones.
 
 Bits ``PATTERN_BITS`` and above of every entry and mask are not used. They
 are stored in the tables, read back as written, and read back as 0 from the

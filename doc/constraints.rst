@@ -1,0 +1,127 @@
+Tiznit-PME timing constraints
+=============================
+
+Each level has one constraint file for each mode in ``sdc/``. The functional
+mode (``func``) times the design at speed. The shift mode (``shift``) times
+the scan chains at the tester's clock. Times are in ps and loads in fF, the
+units of the ASAP7 libraries. The files can be read again after clock tree
+synthesis. With ``::clock_tree_built`` set to 1 the clocks are propagated,
+and the port delays are taken from the clock arrival at the registers.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``func``
+     - ``clk_core``
+     - 941
+     - 28.3
+     - 8
+   * - ``func``
+     - ``clk_axi``
+     - 1,882
+     - 56.5
+     - 8
+   * - ``shift``
+     - ``clk_core``, ``clk_axi``
+     - 10,000
+     - 300
+     - 8
+
+``clk_axi`` is a clock of its own on its port. Its rising edges fall on every
+second rising edge of ``clk_core``, as the Tiznit-PME specification, section
+Clocks and resets, describes. The two clocks are timed against each other, so
+every path between the domains has one ``clk_core`` period.
+
+Every cell and wire delay is derated by 5%, early and late. The SRAM macro
+``fakeram_256x128`` has only a typical view, so its delays are derated by 10%.
+Inputs are driven by ``BUFx4_ASAP7_75t_L``, clock inputs by
+``BUFx8_ASAP7_75t_L``, and every output drives 4 fF.
+
+Top ports
+---------
+
+Port delays count from the mean clock arrival at the registers. The minimum
+delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` maximum delay
+     - ``shift`` maximum delay
+   * - ``in_*``
+     - ``clk_core``
+     - 420
+     - 4,000
+   * - ``out_*``
+     - ``clk_core``
+     - 380
+     - 4,000
+   * - ``axi_*``
+     - ``clk_axi``
+     - 940
+     - 4,000
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 376.4
+     - 4,000
+   * - ``rst_axi_n``
+     - ``clk_axi``
+     - 752.8
+     - 4,000
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 376.4
+     - 4,000
+
+Resets and scan ports take 40% of their clock. Chain 71 runs through the
+``clk_axi`` flops, whose edges fall on ``clk_core`` edges, so all scan ports
+are timed against ``clk_core``.
+
+Slice ports
+-----------
+
+A path between the top and a slice has one whole ``clk_core`` cycle from flop
+to flop, and the slice takes at most 150 ps of it between each pin and its
+flop (the Tiznit-PME specification, section Slice, Ports). The top's flop,
+wire and repeaters get the rest, so every signal port of the slice has a
+delay of 941 - 150 = 791 ps outside it, for inputs and outputs alike. The
+setup uncertainty of 28.3 ps comes on top inside the slice, so a flop at an
+input has 121.7 ps for the pin's buffer, its wire and its setup time, and a
+flop at an output has as much for its clock-to-output time, wire and buffer.
+
+In the shift mode every slice port has 4,000 ps (40% of 10 ns) outside, as
+at the top.
+
+Exceptions
+----------
+
+The design has no false paths and no multicycle paths. The only exceptions
+are two case analyses on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setting
+     - Reason
+   * - ``func``
+     - ``scan_en`` = 0
+     - The shift path is timed in the shift mode, and the capture after a
+       shift is the functional path.
+   * - ``shift``
+     - ``scan_en`` = 1
+     - The shift mode times the chains alone, and the functional mode times the
+       capture.
+
+The sign-off compares the scan flops, which are added during layout, in the
+functional mode with ``scan_en`` held at 0.

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The implementation plan of Tiznit-PME was reviewed before any design work by
+reviewers who had no part in it and had only the requirements and the plan.
+They worked concrete cases through it and reported only faults that they
+could show. Items DR-1 to DR-10 come from that review. Items DR-11 to DR-16
+were found while the specification was written, against the same plan, and
+got the same treatment.
+
+Each item names the bench run (``+test=NAME``) or the flow run (``runs/``)
+that covers it. A run named here is part of the testbench or the flow as
+committed; its result is in the README's targets table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Slice 0 holds "AA", "AAAA" and "AAAAAAAA" case-folded, or 40
+       patterns ending in "a", and a long run of "a" arrives. One beat puts
+       24 to 320 matches in ``M``, the FIFO fills, and a merge that waits
+       for every slice to finish the beat never emits anything.
+     - high
+     - The merge sends the smallest head once every slice whose queue is
+       empty has reported progress past it. A slice's own head never waits
+       for its own progress.
+     - ``+test=burst``
+   * - DR-2
+     - Beat 10 ends packet P with matches at lanes 2 and 6 in slice 0, and
+       beat 11 has none. A progress report of "last beat whose matches are
+       all in the FIFO" lets slice 1's lane-7 match and P's end record out
+       before lane 6.
+     - high
+     - Progress is a position (beat and lane) that counts ``M``, the
+       encoder and the path to the top, registered with the match output.
+     - ``+test=directed``, with the output-order assertions of every run
+   * - DR-3
+     - ``out_ready`` is low for 1,000 cycles while match-free 64-byte
+       packets arrive. No FIFO fills, so ``in_ready`` never falls, and 125
+       end records have nowhere to go. In one long packet with a held match
+       the beat number wraps and the merge misorders.
+     - high
+     - An open-packet table of eight entries stops the broadcast when full,
+       and the broadcast also stops when the newest beat is 496 beats ahead
+       of the frontier.
+     - ``+test=stall``
+   * - DR-4
+     - Two consecutive beats match. Holding ``R`` needs lane 7's result,
+       the report mask and an OR over 2,048 bits before the enables of
+       ``R`` and 16 macro address multiplexers: about 925 to 975 ps
+       against 941 ps.
+     - high
+     - ``R`` advances every cycle beside ``R_prev``. A beat whose matches
+       find ``M`` busy is rejected by a register one cycle later, ``R`` is
+       restored and the beat is read again from a two-entry replay buffer.
+     - ``+test=burst``, ``+test=update``, and placed timing of the slice
+       in ``runs/``
+   * - DR-5
+     - An 11-byte packet ends in "CMD" and "cmd" is a pattern. Lanes 3 to 7
+       of the second beat are invalid and pass the state through, so they
+       report the match five more times.
+     - medium
+     - Each match bit is gated by its lane-valid bit.
+     - ``+test=directed``
+   * - DR-6
+     - ``rst_core_n`` falls one core cycle before an AXI edge. A registered
+       AXI ready completes a mask write that the reset then loses, while
+       OKAY is returned. A reset of one core cycle can be missed by the AXI
+       side.
+     - medium
+     - A response follows only after the core has acted. A transfer that
+       meets a core reset completes with SLVERR. ``rst_core_n`` must stay
+       low for at least two ``clk_axi`` cycles.
+     - ``+test=resets``
+   * - DR-7
+     - After a core reset alone, tables survive and masks are cleared, and
+       ``in_ready`` rises at once. Every packet then passes with no match.
+     - medium
+     - Scanning stays off until software sets ``SCAN_ENABLE``, and the
+       sticky ``STATUS.CORE_RESET`` records the reset.
+     - ``+test=resets``
+   * - DR-8
+     - With ``R`` beside lane 0, each bit returns about 190 um on the SRAM
+       path, and the budget left out the 10% derate of the macro's
+       typical-only view: about 745 ps against the planned 700 ps.
+     - medium
+     - ``R`` beside lane 7, so the return is on ``R``'s own launch; the
+       budget counts the crossings and the derate.
+     - Placed timing of the slice at SS in ``runs/``
+   * - DR-9
+     - 512 mask nets running east-west through the 22 um band take about
+       64% of its M6 tracks.
+     - medium
+     - Mask wires over the macros' write-data region and down the
+       channels, or a copy beside each channel pair.
+     - Global route of the slice with no overflow, in ``runs/``
+   * - DR-10
+     - The northwest slice's pins are about 700 um from the middle of the
+       band, and the AXI registers about 870 um from the east slices.
+     - low
+     - The plan states these lengths; repeaters stand in the band and the
+       channels.
+     - Placed timing of the top with these paths, in ``runs/``
+   * - DR-11
+     - With ``M`` busy whenever it holds a bit, a match in beat 11 after a
+       single match in beat 10 is rejected, because beat 10's bit is still
+       in ``M`` during cycle 11. At one match in 512 bytes, placed at
+       random, about one cycle in 2,000 is lost, against the throughput
+       budget of one in 5,000.
+     - high
+     - ``M`` is free when it holds at most one bit and the FIFO has room
+       for it, from the registered flags ``m_any`` and ``m_multi``.
+     - ``+test=workload`` (``FIGURE payload_gbps``)
+   * - DR-12
+     - Byte offsets formed from beat numbers modulo 1024 repeat every
+       8 KiB, so in a 16 KiB packet a match at offset 9,000 reports 808.
+     - high
+     - The merge keeps a saturating count of beats since the start of the
+       oldest open packet, advanced with the frontier.
+     - ``+test=stall`` (long packet across a beat-number wrap)
+   * - DR-13
+     - With the output stalled, end records wait but are no slice's
+       position. A stop rule measured over the slices alone lets eight
+       open packets of 1,504 bytes (1,504 beats) wrap the beat numbers
+       past an unsent end record.
+     - medium
+     - The frontier includes the oldest unsent end record.
+     - ``+test=stall``
+   * - DR-14
+     - ``M`` holds 2,048 bits in each slice, so a slice has about 4,300
+       flops, and the plan's chains of 600 flops need more than the few
+       scan ports it implies.
+     - low
+     - Eight chains in each slice and eight at the top: 72 scan ports.
+     - The floorplan check's chain lengths, in ``runs/``
+   * - DR-15
+     - ``clk_axi`` is half ``clk_core``, so a core flop sees an AXI request
+       level for two core cycles and would carry out a command twice.
+     - medium
+     - The core acts on a request only while its done level is low, and
+       the AXI side raises a new request only while done is low.
+     - ``+test=registers``
+   * - DR-16
+     - A table write carried out by the core in the cycle before a core
+       reset cannot be undone, because the tables survive the reset, so
+       "SLVERR and no effect" cannot hold for it.
+     - medium
+     - An access carried out before the reset completes with OKAY and
+       stays. One not carried out completes with SLVERR and has no effect.
+     - ``+test=resets``
+
+Noted without a fault
+---------------------
+
+The throughput goal leaves 0.02% at 941 ps (68.01 against 68.0 Gb/s), so
+the figure counts only the scanning window, and the design must not stall
+under the workload.
