@@ -147,12 +147,14 @@ committed; its result is in the README's targets table.
        the AXI side raises a new request only while done is low.
      - ``+test=registers``
    * - DR-16
-     - A table write carried out by the core in the cycle before a core
-       reset cannot be undone, because the tables survive the reset, so
-       "SLVERR and no effect" cannot hold for it.
+     - A table write that has reached its slice when a core reset arrives
+       cannot be undone, because the tables survive the reset, so "SLVERR
+       and no effect" cannot hold for it.
      - medium
-     - An access carried out before the reset completes with OKAY and
-       stays. One not carried out completes with SLVERR and has no effect.
+     - An access whose completion the AXI side saw first completes with
+       OKAY. Any other completes with SLVERR, and the interface states that
+       a ``WRITE_ENTRY`` among them may or may not have written its entry,
+       so software writes it again.
      - ``+test=resets``
 
 Noted without a fault

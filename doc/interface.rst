@@ -357,9 +357,11 @@ Commands
      - Writes the staging register into the slice's mask ``E``
    * - 3
      - ``CLEAR_TABLES``
-     - Sets every entry of every slice to all ones, one byte value per
-       cycle in all slices at once (256 core cycles). ``CLEAR_BUSY`` is
-       high until it ends. The slice and byte value fields are ignored.
+     - Sets every entry of every slice to all ones, one byte value at a
+       time in all slices at once. Each byte value waits for every slice to
+       confirm the write, so the clear takes about 1,300 core cycles.
+       ``CLEAR_BUSY`` is high until it ends. The slice and byte value
+       fields are ignored.
 
 A write to ``COMMAND`` while ``CLEAR_BUSY`` is set, and a write to
 ``READn`` or a read of ``READn`` with ``READ_SELECT`` out of range (target
@@ -431,10 +433,15 @@ least two whole ``clk_axi`` cycles (four ``clk_core`` cycles). Hold
      - The clear stops. The entries already cleared stay cleared, and the
        others keep their contents; run the clear again.
    * - Core reset during an AXI transfer
-     - An access that the core domain has not carried out before the
-       reset completes with SLVERR and has no effect. An access that it has
-       carried out completes with OKAY, and a table write among them stays.
-       While the AXI side sees the core in reset it accepts no transfer.
+     - An access whose done the AXI side saw before it saw the reset
+       completes with OKAY, and its effect stays where the reset does not
+       clear it (a table entry). Any other access completes with SLVERR.
+       Registers and masks are cleared by the reset anyway, but a
+       ``WRITE_ENTRY`` that had already reached its slice may or may not
+       have written the entry, so write it again. A transfer whose
+       handshake falls at an edge where the AXI side sees the core in reset
+       completes with SLVERR and never reaches the core. While the AXI side
+       sees the core in reset, it raises no ready.
    * - AXI reset alone
      - Clears the AXI side only. A transfer whose response has not been
        sent is abandoned. A write whose address and data were both accepted
@@ -443,7 +450,8 @@ least two whole ``clk_axi`` cycles (four ``clk_core`` cycles). Hold
    * - Access in the first cycle after a reset ends
      - After an AXI reset, a transfer presented in the first ``clk_axi``
        cycle is accepted one cycle later. After a core reset, the AXI side
-       accepts transfers again from the first ``clk_axi`` edge at which it
-       sees ``rst_core_n`` high, and the access is carried out.
+       raises its readys at the first ``clk_axi`` edge at which it sees the
+       core out of reset, and takes the transfer at the next edge; the
+       access is then carried out.
    * - Payload in the first cycle after a core reset
      - Not accepted; ``in_ready`` rises only after ``SCAN_ENABLE`` is set.
