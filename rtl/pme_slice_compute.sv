@@ -1,0 +1,103 @@
+// Slice shift-or compute stage
+module pme_slice_compute #(
+    parameter int PATTERN_BITS = 256
+) (
+    input  logic                           clk,
+    input  logic                           rst_n,
+    input  logic                           scan_en,
+    input  logic [7:0][PATTERN_BITS-1:0]   table_data,
+    input  logic                           slot_valid,
+    input  logic [7:0]                     slot_lanes,
+    input  logic                           slot_first,
+    input  logic                           reject,
+    input  logic [PATTERN_BITS-2:0]        boundary_mask,
+    input  logic [PATTERN_BITS-1:0]        report_mask,
+    output logic [7:0][PATTERN_BITS-1:0]   match_vector,
+    output logic                           vector_any,
+    output logic                           vector_multi
+);
+
+    localparam int P = PATTERN_BITS;
+
+    logic [P-1:0]   state;
+    logic [P-1:0]   saved;
+    logic [P-1:0]   chain [9];
+    logic [P-2:0]   link_mask [8];
+    logic [P-1:0]   lane_report [8];
+    logic [7:0]     lane_any;
+    logic [7:0]     lane_multi;
+    logic [7:0]     total_any;
+    logic [7:0]     total_multi;
+    logic           fresh;
+    logic           state_clk;
+    logic           saved_clk;
+
+    // Start each packet, and the first beat after reset, from all ones
+    assign chain[0] = state | {P{slot_first | fresh}};
+
+    // Eight masked shift-or steps; an invalid lane passes the state through
+    for (genvar k = 0; k < 8; k++) begin : g_step
+        assign link_mask[k] = boundary_mask & {(P-1){slot_lanes[k]}};
+        assign lane_report[k] = report_mask & {P{slot_lanes[k]}};
+        assign chain[k+1] = (table_data[k] & {P{slot_lanes[k]}}) | {chain[k][P-2:0] & link_mask[k], 1'b0} | (chain[k] & {P{~slot_lanes[k]}});
+        assign match_vector[k] = ~chain[k+1] & lane_report[k];
+
+        pme_slice_vector_count #(
+            .WIDTH (P)
+        ) u_count (
+            .bits  (match_vector[k]),
+            .any   (lane_any[k]),
+            .multi (lane_multi[k])
+        );
+    end
+
+    // Fold lanes in order so that lane 7, the latest, passes one step
+    assign total_any[0] = lane_any[0];
+    assign total_multi[0] = lane_multi[0];
+
+    for (genvar k = 1; k < 8; k++) begin : g_fold
+        assign total_any[k] = total_any[k-1] | lane_any[k];
+        assign total_multi[k] = total_multi[k-1] | lane_multi[k] | (total_any[k-1] & lane_any[k]);
+    end
+
+    assign vector_any = total_any[7];
+    assign vector_multi = total_multi[7];
+
+    // Clear the state by flag, which keeps the reset off the recurrence
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fresh <= 1'b1;
+        end else if (slot_valid & ~reject) begin
+            fresh <= 1'b0;
+        end
+    end
+
+    // State R advances on every slot and returns to R_prev after a reject
+    pme_clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      (slot_valid | reject),
+        .test_enable (scan_en),
+        .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+        if (reject) begin
+            state <= saved;
+        end else begin
+            state <= chain[8];
+        end
+    end
+
+    // Saved state R_prev
+    pme_clock_gate u_saved_gate (
+        .clk         (clk),
+        .enable      (slot_valid & ~reject),
+        .test_enable (scan_en),
+        .gated_clk   (saved_clk)
+    );
+
+    always_ff @(posedge saved_clk) begin
+        saved <= state;
+    end
+
+endmodule
