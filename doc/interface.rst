@@ -1,15 +1,16 @@
 Tiznit-PME interface
 ====================
 
-Tiznit-PME scans one reassembled payload stream for up to 2,048 signature
-pattern bits (eight slices of ``PATTERN_BITS`` each) and reports every match
+Tiznit-PME scans one reassembled payload stream for 1,536 signature pattern
+bits (eight slices of ``PATTERN_BITS`` = 192 each) and reports every match
 as a 64-bit record, followed by one packet-end record for each packet. This
 page describes everything that you can see at the ports of ``pme_top``: the
 ports, the payload and record streams, the AXI4-Lite register map, and the
 outcome wherever two requests meet on one resource.
 
-All sizes below are for the default build (``PATTERN_BITS`` = 256, eight
-slices). Bit 0 is the least significant bit of every field.
+All sizes below are for the build as delivered (``PATTERN_BITS`` = 192,
+eight slices). The record's pattern index keeps a stride of 256 for each
+slice at every size. Bit 0 is the least significant bit of every field.
 
 Ports
 -----

@@ -3,7 +3,7 @@ Tiznit-PME specification
 
 Tiznit-PME is the multi-byte Shift-Or signature prefilter of the DPI network
 processor. One engine scans one reassembled payload stream at eight bytes per
-core cycle (68 Gb/s at 1.0625 GHz) against up to 2,048 pattern bits and
+core cycle (68 Gb/s at 1.0625 GHz) against 1,536 pattern bits and
 reports every match, in byte order, as a 64-bit record. It is built in ASAP7
 and runs from SS, 0.63 V, 100 C to FF. The ports, registers and records are
 specified in the interface description (``doc/interface.rst``); this page is
@@ -32,7 +32,10 @@ Levels
      - 1
      - Payload path, merge, register port; no SRAM
 
-``PATTERN_BITS`` is a parameter of ``pme_slice`` (192 to 256, default 256).
+``PATTERN_BITS`` is a parameter of ``pme_slice`` (192 to 256). It is set to
+192, the setting nearest to the planned 24,000 cells a slice: the first
+synthesis gave 32,101 cells at 256 and 24,998 at 192, about 111 cells for
+each pattern bit (run record syn-01).
 Every lane table is two macros at every size, so the engine holds 128
 macros.
 
@@ -194,7 +197,7 @@ saved state ``R_prev`` takes the old ``R``. When the reject flop is high,
 Match register and reject
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The match register ``M`` holds eight lanes of 256 bits and the beat number
+The match register ``M`` holds eight lanes of ``PATTERN_BITS`` bits and the beat number
 of the beat that filled it. Two flops describe it: ``m_any`` (``M`` holds a
 bit) and ``m_multi`` (it holds two or more). ``M`` is free in a cycle when
 ``m_multi`` is low and either ``m_any`` is low or the match FIFO has room
