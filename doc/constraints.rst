@@ -92,12 +92,17 @@ Slice ports
 
 A path between the top and a slice has one whole ``clk_core`` cycle from flop
 to flop, and the slice takes at most 150 ps of it between each pin and its
-flop (the Tiznit-PME specification, section Slice, Ports). The top's flop,
-wire and repeaters get the rest, so every signal port of the slice has a
-delay of 941 - 150 = 791 ps outside it, for inputs and outputs alike. The
-setup uncertainty of 28.3 ps comes on top inside the slice, so a flop at an
-input has 121.7 ps for the pin's buffer, its wire and its setup time, and a
-flop at an output has as much for its clock-to-output time, wire and buffer.
+flop (the Tiznit-PME specification, section Slice, Ports). The setup
+uncertainty of 28.3 ps belongs to the whole path. The slice's constraints
+charge it too, so the delay outside every signal port of the slice is
+
+   941 - 28.3 - 150 = 762.7 ps
+
+for inputs and outputs alike. A flop at an input then has exactly 150 ps for
+the pin's buffer, its wire and its setup time, and a flop at an output has
+150 ps for its clock-to-output time, wire and buffer. At the top, the path is
+timed once with the slice's timing view, and the top's flop, wire and
+repeaters get the same 762.7 ps.
 
 In the shift mode every slice port has 4,000 ps (40% of 10 ns) outside, as
 at the top.

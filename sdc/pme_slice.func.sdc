@@ -1,0 +1,43 @@
+# Pattern slice, functional mode
+
+# Core clock
+create_clock -name clk_core -period 941 -waveform {0 470.5} [get_ports clk_core]
+set_clock_uncertainty -setup 28.3 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Propagate the clock once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold scan shift off. Shift paths are timed in the shift mode, and the capture that follows a
+# shift is the functional path timed here.
+set_case_analysis 0 [get_ports scan_en]
+
+# Derate cells and wires
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the SRAM by 10%, since it has only a typical view
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk_core]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# Every signal port
+# A path between the top and a slice has one cycle from flop to flop, of which the slice takes at
+# most 150 ps between its pin and its flop. The setup uncertainty belongs to the whole path and
+# is charged here as well, so the outside gets 941 - 28.3 - 150 = 762.7 ps at every pin.
+set_input_delay {*}$core -max 762.7 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max 762.7 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

@@ -1,0 +1,51 @@
+# Pattern slice, hardened
+include = "signoff/pme_slice.limits.toml"
+design = "designs/pme_slice.json"
+
+[files]
+synth = "build/pme_slice/synth.v"
+def = "build/pme_slice/final/pme_slice.def"
+gds = "build/pme_slice/final/pme_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/pme_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/pme_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, so the synthesized netlist has the scan ports unconnected"
+
+# Port budgets
+# One cycle from flop to flop between the top and a slice, of which the slice takes at most
+# 150 ps between a pin and its flop. The outside gets the rest of the cycle less the setup
+# uncertainty, 941 - 28.3 - 150 = 762.7 ps.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.7627]
+output_ns = [0.0, 0.7627]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["clk_*"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
