@@ -6,8 +6,9 @@ processor. One engine scans one reassembled payload stream at eight bytes per
 core cycle (68 Gb/s at 1.0625 GHz) against 1,536 pattern bits and
 reports every match, in byte order, as a 64-bit record. It is built in ASAP7
 and runs from SS, 0.63 V, 100 C to FF. The ports, registers and records are
-specified in the interface description (``doc/interface.rst``); this page is
-the design: units, pipeline, clocking, resets and floorplan.
+specified in the Tiznit-PME interface. This page is the design: units,
+pipeline, clocking, resets, floorplan, and the derivation of the main sizes
+and margins.
 
 The algorithm is the multi-pattern Shift-Or of A High-speed Pattern Matching
 Acceleration System for Network Intrusion Prevention Systems, sections 3 and
@@ -301,3 +302,105 @@ The design has full scan. Scan flops are swapped in after the floorplan and
 stitched by location after a first global placement, in chains of at most
 600 flops that never mix clocks. Each slice has eight chains; the top has
 seven ``clk_core`` chains and one ``clk_axi`` chain.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Input buffer and gearbox
+     - 2
+   * - Broadcast register
+     - 1
+   * - Slice input register, beat queue bypassed when empty
+     - 1
+   * - Address register and macro read
+     - 2
+   * - Compute, capture in ``M``
+     - 1
+   * - Encoder register and match FIFO, bypassed when empty
+     - 2
+   * - Slice output register
+     - 1
+   * - Merge queue, selection and output register
+     - 3
+   * - Total, from the accepting edge to the record
+     - 13
+
+The limit is 20 cycles without contention. The bench measures it
+(``FIGURE latency_cycles``).
+
+Sizes and margins
+-----------------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The 16 macros take 16 x 16.72 um x 84.0 um = 22,472 um\ :sup:`2`. The
+synthesized cells take about 3,260 um\ :sup:`2` at ``PATTERN_BITS`` = 192.
+At the start utilization of 53%, counted as cells and macros over the core,
+the core needs (22,472 + 3,260) / 0.53 = 48,550 um\ :sup:`2`. Two macro
+rows of 84 um and a south band of 22 um make the core 190 um tall, so it is
+255.4 um wide. Eight macro widths take 133.8 um of that, which leaves four
+channels of about 27 um for the lanes' logic and a column of about 14 um for
+``R`` beside lane 7.
+
+Timing budget of the recurrence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps at SS
+   * - Macro access, 218 ps with the 10% derate of a typical-only view
+     - 240
+   * - Eight masked shift-OR steps of about 36 ps
+     - 288
+   * - Three crossings of a macro pair, about 25 ps each
+     - 75
+   * - Clear and lane masks
+     - 30
+   * - Flop setup
+     - 20
+   * - 5% derate on the cells and wires above
+     - 20
+   * - Setup uncertainty (3% of 941 ps)
+     - 28
+   * - Total
+     - about 700
+
+``R`` sits beside lane 7, so its return to lane 0 (about 190 um) is on
+``R``'s own launch and not on the macro path. The reject path and the
+``m_any`` and ``m_multi`` flags follow the same steps with an OR tree over
+the match bits, and are the next longest paths. After first closure the
+setup slack must stay above 5% of the period (47 ps) on wire-dominated
+paths, because the ECO raises wire capacitance by 12%.
+
+Top-to-slice paths
+~~~~~~~~~~~~~~~~~~
+
+A path between the top and a slice has one cycle from flop to flop. The
+slice takes at most 150 ps between a pin and its flop, so the top has
+941 - 28.3 - 150 = 762.7 ps for its flop, its wire and its repeaters. The
+longest wires run about 700 um from the middle of the band to the northwest
+slice, and about 870 um from the register port at the west end of the band
+to the east slices.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit of 3% on each rail is shared out as 1% inside a slice and 2% from
+the top's supply points to the slice pins, because the drops of the two
+levels add. Each macro is taken as 3.5 mW.
+
+Scan chains
+~~~~~~~~~~~
+
+A slice has 3,759 flops at ``PATTERN_BITS`` = 192 (4,491 at 256), so eight
+chains of at most 470 flops stay within the limit of 600 at every size. The
+top has about 3,260 ``clk_core`` flops in seven chains of at most 470 and
+about 100 ``clk_axi`` flops in one chain.
