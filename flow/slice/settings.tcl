@@ -1,0 +1,106 @@
+# Slice layout settings
+
+set design pme_slice
+set flow_root [file normalize [file dirname [info script]]/../..]
+source $flow_root/flow/common/kit.tcl
+
+proc setting_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set build_dir [setting_env SLICE_BUILD $flow_root/build/$design]
+set netlist [setting_env SLICE_NETLIST $build_dir/synth.v]
+set func_sdc [setting_env SLICE_SDC $flow_root/sdc/$design.func.sdc]
+set thread_count 8
+
+# Options and steps of the layout tool's own, from its hook file
+set tool_options [dict create]
+proc tool_option {step} {
+  global tool_options
+  if {[dict exists $tool_options $step]} {
+    return [dict get $tool_options $step]
+  }
+  return {}
+}
+proc tool_hook {step} {
+  if {[info commands hook_$step] ne ""} {
+    hook_$step
+  }
+}
+if {[setting_env PNR_HOOKS ""] ne ""} {
+  source [setting_env PNR_HOOKS ""]
+}
+
+# Floorplan
+set target_utilization 0.53
+set utilization_tolerance 0.01
+set utilization_limit 0.60
+set band_height 22.0
+set macro_rows 2
+set lanes 8
+set macro_low_pattern {^g_lane\\?\[([0-7])\\?\]\.u_table\.u_low\.u_macro$}
+set macro_high_pattern {^g_lane\\?\[([0-7])\\?\]\.u_table\.u_high\.u_macro$}
+# Even lanes face east, odd lanes west, in pairs around a channel.
+# The south row is mirrored in y so that its read bits lie at the top
+# edge, next to the north row's read bits, and its address pins face the band.
+set macro_orient(low,even) R180
+set macro_orient(low,odd) MX
+set macro_orient(high,even) MY
+set macro_orient(high,odd) R0
+# East column for R, as a share of one channel
+set east_column_share 0.5
+# Rows are kept this far from a macro's pin edge
+set macro_pin_halo 1.08
+set core_margin_bottom 1.08
+
+# Pins
+set pin_layer M5
+set pin_length 0.48
+set pin_corner_keepout 2.0
+
+# Routing layers
+set min_route_layer M2
+set max_route_layer M6
+set max_supply_layer M6
+
+# Power grid
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m5_offset 1.0
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 10.8
+set strap_m6_offset 2.0
+
+# Scan
+set scan_chains 8
+set scan_chain_limit 600
+set scan_flop_map {
+  {^DFFHQNx1_ASAP7_75t_(L|SL|R)$} SDFHx1_ASAP7_75t_
+  {^DFFHQNx2_ASAP7_75t_(L|SL|R)$} SDFHx2_ASAP7_75t_
+  {^DFFHQNx3_ASAP7_75t_(L|SL|R)$} SDFHx3_ASAP7_75t_
+}
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFH*_ASAP7_75t_SL ICG* DFF* DHL* DLL*}
+set place_density 0.60
+# Lane regions for the first global placement, off: see the run record
+set lane_regions [setting_env SLICE_LANE_REGIONS 0]
+set lane_depth 4
+set lane_fanout_limit 64
+set region_type EXCLUSIVE
+set state_register_pattern {^u_compute\.(state|saved)\\?\[}
+
+# Registers named in the timing report
+set recurrence_register_pattern {^u_compute\.state\\?\[}
+set reject_register_pattern {^u_match\.reject\$}
+
+# Global route
+set route_adjustment 0.25
