@@ -101,3 +101,32 @@ eqcheck_slice = rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in $(SLICE_DIR)
 eqcheck-slice: synth-slice
 	$(call stage,$(SLICE_DIR)/eqcheck.stamp,$(EQCHECK_INPUTS),$(EQCHECK_VERSION) $(synth_settings) $(SLICE_PARAMETERS) $(EQCHECK_WALL_S) $(EQCHECK_THREADS),\
 	$(EQCHECK_DIR)/report.json,$(eqcheck_slice))
+
+# Placed slice netlist against the RTL
+# The placed netlist has scan flops and stitched chains, so the scan outputs come off the reference
+# and off a copy of the netlist, and the scan enable is held low. The synthesis hints no longer fit
+# a netlist that the repair has rebuilt, so the proof runs without them.
+PLACED_NETLIST ?= build/pme_slice/place.v
+PLACED_EQCHECK_DIR := build/pme_slice/eqcheck_placed
+PLACED_EQCHECK_INPUTS = $(SLICE_RTL) $(PLACED_NETLIST) tools/eqcheck_job.py tools/synth.mk flow/common/drop_outputs.py
+
+eqcheck_placed = rm -rf $(PLACED_EQCHECK_DIR) && mkdir -p $(PLACED_EQCHECK_DIR)/in build/pme_slice/logs && \
+	{ gatesyn ref --top pme_slice $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)) \
+	  $(addprefix -I ,$(SLICE_INCLUDE)) --remove-port scan_out --threads $(EQCHECK_THREADS) \
+	  --findings $(PLACED_EQCHECK_DIR)/in/ref.findings -o $(PLACED_EQCHECK_DIR)/in/ref.v $(SLICE_RTL) \
+	  > build/pme_slice/logs/eqcheck_placed_ref.log 2>&1 \
+	  || { tail -n 20 build/pme_slice/logs/eqcheck_placed_ref.log; echo "reference of pme_slice failed"; exit 1; }; } && \
+	python3 flow/common/drop_outputs.py $(PLACED_NETLIST) $(PLACED_EQCHECK_DIR)/in/placed.v --port scan_out && \
+	python3 tools/eqcheck_job.py --top pme_slice --golden in/ref.v --candidate in/placed.v \
+	  --boxes in/ref.v.boxes --findings $(PLACED_EQCHECK_DIR)/in/ref.findings \
+	  $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)) --clock clk_core --constant scan_en=0 \
+	  --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) --report report.json > $(PLACED_EQCHECK_DIR)/job.yaml && \
+	cd $$(realpath $(PLACED_EQCHECK_DIR)) && \
+	{ eqcheck --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$$?; } && \
+	cp eqcheck.log $(CURDIR)/build/pme_slice/logs/eqcheck_placed.log && tail -n 3 eqcheck.log && \
+	echo "eqcheck of the placed pme_slice ended with $$status" && test $$status -eq 0
+
+.PHONY: eqcheck-slice-placed
+eqcheck-slice-placed: place-slice
+	$(call stage,build/pme_slice/eqcheck_placed.stamp,$(PLACED_EQCHECK_INPUTS),$(EQCHECK_VERSION) $(synth_settings) $(EQCHECK_WALL_S) $(EQCHECK_THREADS),\
+	$(PLACED_EQCHECK_DIR)/report.json,$(eqcheck_placed))
