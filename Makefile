@@ -36,3 +36,9 @@ include tools/synth.mk
 
 # Place and route
 include tools/pnr.mk
+include tools/xprop.mk
+
+# Continuous integration, the project's test command
+.PHONY: ci
+ci:
+	tests/ci.sh
