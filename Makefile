@@ -36,7 +36,12 @@ include tools/synth.mk
 
 # Place and route
 include tools/pnr.mk
+
+# Four-state reset check
 include tools/xprop.mk
+
+# Own checks: scan shift, threshold share, flat timing
+include tools/checks.mk
 
 # Continuous integration, the project's test command
 .PHONY: ci

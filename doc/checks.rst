@@ -1,0 +1,142 @@
+Own checks
+==========
+
+The sign-off command leaves a few targets of Tiznit-PME unmeasured: the
+scan chains as shifted, the SLVT share at each level, the cells that the
+kit update bans, and timing across the hierarchy with every slice in place.
+Short scripts in ``flow/checks/`` measure them. Each prints its figures as
+it runs and exits non-zero on a miss. A missing file, a missing report line
+or a figure that can't be read is a miss too, never a pass. Logs go to
+``build/checks/logs/``.
+
+Running the checks
+------------------
+
+You run every check from the root of the repository. ``CHECK_STAGE`` picks
+the netlists. It is ``placed`` until the final views exist, and ``final``
+after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+   * - ``scan-shift-slice``, ``scan-shift-top``
+     - A shift through every chain
+     - Every chain returns the pattern, and the chains hold every scan flop
+   * - ``vt-share-slice``, ``vt-share-top``
+     - SLVT share of the level's own cells, banned cells
+     - 32%, and no banned cell once ``VT_ECO=1``
+   * - ``flat-timing``
+     - Setup and hold of the top with its eight slices
+     - No negative slack, in both modes at SS and FF
+   * - ``own-checks``
+     - All of the above
+     -
+   * - ``own-checks-selftest``
+     - Each check on a bad input
+     - Each check fails with its expected message
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CHECK_STAGE``
+     - Slice netlist
+     - Top netlist
+     - Parasitics
+   * - ``placed``
+     - ``build/pme_slice/place.v``
+     - ``build/pme_top/place.v``
+     - Estimated from placement
+   * - ``final``
+     - ``build/pme_slice/final/pme_slice.v``
+     - ``build/pme_top/final/pme_top.v``
+     - ``build/LEVEL/final/LEVEL_CORNER.spef``
+
+The paths can be set on the command line (``CHECK_SLICE_NETLIST``,
+``CHECK_TOP_NETLIST``, ``CHECK_SLICE_SPEF``, ``CHECK_TOP_SPEF``), where
+``CORNER`` in a SPEF path stands for ``slow`` or ``fast``. The checks use at
+most four threads. Run them one at a time.
+
+Scan shift
+----------
+
+The scan-shift check simulates the netlist with scan_en held high and the
+same 10 ns clock on both clock ports, so every clock gate passes the clock.
+The cell models are written from the kit's Liberty for exactly the cells
+that the netlist uses, because the kit ships Verilog for RVT cells only.
+Flops start unknown and the functional inputs float. At the top the slice
+netlist stands in for each of the eight slices, so chain ``8s+c`` runs
+through slice ``s``.
+
+Each chain gets its own random bit stream for 664 cycles. A chain passes
+when its output follows its input after some delay of at most 600 cycles,
+which is its length in flops, over a window of at least 64 known bits. Every
+scan flop inverts, so a chain of odd length must return the complement and
+a chain of even length the pattern itself. The lengths of all chains must
+add up to the scan flops in the netlist, counted once for each copy of a
+slice. The log lists every chain with its length.
+
+The self-test ``scan-shift-selftest`` ties the scan input of the first scan
+flop in the slice netlist low (``tests/cases/scan_chain_cut.sed``). It
+passes only when exactly one chain does not return the pattern.
+
+SLVT share and banned cells
+---------------------------
+
+The vt-share check counts the standard cells of one level in a netlist or
+DEF, leaving out taps, decaps, fillers, SRAM macros and the slices, so the
+top counts only its own cells. The SLVT share must stay at or below 32%.
+
+After the kit update, no netlist may hold a banned cell. These are every
+SLVT cell of the kit's sequential library (flops, latches and clock gates)
+and the smallest XOR2 and XNOR2 of each threshold. The list is read from
+the installed Liberty. The count is printed at every run, and with
+``VT_ECO=1`` a banned cell fails the check.
+
+The self-test ``vt-share-selftest`` reads ``tests/cases/vt_share_bad.v``,
+ten cells of which four are SLVT and two are banned. It passes only when
+the check fails on the share (40.0%) and on the two banned cells.
+
+Flat timing
+-----------
+
+The flat-timing check links the top's netlist over the slice netlist, reads
+the top's parasitics and then the slice's for each of ``u_slice0`` to
+``u_slice7`` under its own path. It times the top's ``func`` and ``shift``
+constraints at SS (``slow``) and FF (``fast``), each in a session of its own
+with one corner loaded, because several corners in one session mix clock
+latencies. The SRAM macros are derated by 10% as in the slice's own
+constraints, since they have only a typical view. With extracted
+parasitics the clocks are propagated.
+
+Each session prints WNS and TNS for setup and hold, and fails on any
+negative slack. It also counts the drivers whose nets have no parasitics.
+With extracted SPEF that count must be zero, because any other value means
+that a SPEF does not belong to its netlist. The worst endpoints and the
+worst path of each side go to ``build/checks/flat/reports/``.
+
+A run without extracted SPEF never passes. At ``CHECK_STAGE=placed`` the
+check first estimates each level's parasitics from its placed DEF
+(``flat-parasitics``) and writes the netlist from the same DEF, so that the
+two match even while the layout is being rebuilt. It reports slack on
+them, states that it ran without extracted SPEF and fails. A missing SPEF
+fails the same way at any stage. To see the slack alone during development,
+add ``FLAT_TIMING_DEV=1``. The status then follows slack only, and the last
+line of the log says that the run is a development run. Clocks are ideal on
+placed netlists, so hold figures there mean little.
+
+The self-test ``flat-timing-selftest`` cuts the ``clk_core`` period in half
+in a copy of the functional constraints
+(``tests/cases/pme_top_half_period.sed``) and times it at SS. It passes only
+when setup fails with a WNS below -300 ps.
+
+Recording the figures
+---------------------
+
+``make own-checks-record`` appends the figures from the last logs of the
+checks to ``runs/own_checks.csv``. Rows are never rewritten. Each row holds
+the figure, its value and limit, the level, the time of recording in UTC
+as the run, and the files that were checked. Self-test logs are not
+recorded.

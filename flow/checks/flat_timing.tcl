@@ -1,0 +1,113 @@
+# Flat timing of the top and its slices
+
+source [file dirname [file dirname [file dirname [file normalize [info script]]]]]/flow/common/kit.tcl
+set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set sdc $::env(FLAT_SDC)
+set parasitics $::env(FLAT_PARASITICS)
+set development [expr {[info exists ::env(FLAT_TIMING_DEV)] && $::env(FLAT_TIMING_DEV) eq "1"}]
+set reports $::env(FLAT_REPORTS)
+set started [clock seconds]
+file mkdir $reports
+
+proc fail {message} {
+  puts "flat: FAIL $message"
+  exit 1
+}
+
+puts "flat: mode $mode, corner $corner, $parasitics parasitics"
+puts "source: $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST), $parasitics parasitics"
+foreach file [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST) $sdc] {
+  if {![file exists $file]} {
+    fail "no file $file"
+  }
+}
+if {$parasitics ni {extracted estimated}} {
+  fail "parasitics must be extracted or estimated, not '$parasitics'"
+}
+
+# Read one corner's Liberty and link the top over the slice netlist
+foreach lib [kit_liberty_files $corner] {
+  read_liberty $lib
+}
+read_liberty $kit_lib_dir/$kit_ram_master.lib
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design pme_top
+set slices [get_cells -filter "ref_name == pme_slice" *]
+if {[llength $slices] != 8} {
+  fail "the top holds [llength $slices] slices, not 8"
+}
+
+# Read the top's parasitics, then the slice's for each copy under its own path
+set missing {}
+if {[file exists $::env(FLAT_TOP_SPEF)]} {
+  read_spef $::env(FLAT_TOP_SPEF)
+} else {
+  lappend missing $::env(FLAT_TOP_SPEF)
+}
+foreach slice $slices {
+  if {[file exists $::env(FLAT_SLICE_SPEF)]} {
+    read_spef -path [get_name $slice] $::env(FLAT_SLICE_SPEF)
+  } else {
+    lappend missing "$::env(FLAT_SLICE_SPEF) for [get_name $slice]"
+  }
+}
+foreach file $missing {
+  puts "flat: no SPEF $file"
+}
+if {[llength $missing] && !$development} {
+  fail "ran without SPEF for $mode $corner"
+}
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "no count of unannotated drivers in: $annotation"
+}
+puts "flat: $unannotated drivers without parasitics"
+puts "figure: flat_${mode}_${corner}_unannotated_drivers $unannotated 0 pme_top"
+if {$parasitics eq "extracted" && ![llength $missing] && $unannotated > 0} {
+  fail "$unannotated drivers without parasitics, so a SPEF does not match its netlist"
+}
+
+# Constraints of the top, with propagated clocks once the tree is built
+set ::clock_tree_built [expr {$parasitics eq "extracted"}]
+read_sdc $sdc
+
+# Derate the SRAM by 10%, as in the slice's own constraints, since it has only a typical view
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$kit_ram_master]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$kit_ram_master]
+
+# Report slack on both sides
+set failed 0
+foreach side {max min} check {setup hold} {
+  set worst [sta::worst_slack -$side]
+  set total [sta::total_negative_slack -$side]
+  if {![string is double -strict $worst] || ![string is double -strict $total]} {
+    fail "$check slack unreadable: '$worst' '$total'"
+  }
+  puts [format "flat: %s %s %s WNS %.1f ps TNS %.1f ps" $mode $corner $check $worst $total]
+  puts [format "figure: flat_%s_%s_%s_wns_ps %.1f 0 pme_top" $mode $corner $check $worst]
+  puts [format "figure: flat_%s_%s_%s_tns_ps %.1f 0 pme_top" $mode $corner $check $total]
+  report_checks -path_delay $side -group_path_count 20 -format end > $reports/${mode}_${corner}_${check}_endpoints.rpt
+  report_checks -path_delay $side -fields {slew cap fanout} -digits 1 > $reports/${mode}_${corner}_${check}_path.rpt
+  if {$worst < 0} {
+    puts [format "flat: FAIL %s %s %s slack %.1f ps, paths in %s" $mode $corner $check $worst \
+      $reports/${mode}_${corner}_${check}_path.rpt]
+    set failed 1
+  }
+}
+puts "flat: timed in [expr {[clock seconds] - $started}] s"
+
+# Estimated or missing parasitics never pass
+if {$parasitics ne "extracted" || [llength $missing]} {
+  puts "flat: ran without extracted SPEF, which is no pass"
+  if {!$development} {
+    fail "no extracted SPEF for $mode $corner"
+  }
+  puts "flat: development run, so the status follows slack alone"
+  puts [expr {$failed ? "FLAT FAIL" : "FLAT MET, DEVELOPMENT RUN ONLY"}]
+  exit $failed
+}
+puts [expr {$failed ? "FLAT FAIL" : "FLAT PASS"}]
+exit $failed

@@ -1,0 +1,29 @@
+figure,value,limit,level,run,source
+scan_chains_failed,0,0,pme_slice,2026-12-19T23:57Z,build/pme_slice/place.v
+scan_flops_shifted,3768,3768,pme_slice,2026-12-19T23:57Z,build/pme_slice/place.v
+scan_chains_failed,0,0,pme_top,2026-12-19T23:57Z,build/pme_top/place.v build/pme_slice/place.v
+scan_flops_shifted,33497,33497,pme_top,2026-12-19T23:57Z,build/pme_top/place.v build/pme_slice/place.v
+vt_slvt_pct,37.6,32,pme_slice,2026-12-19T23:57Z,build/pme_slice/place.v
+vt_banned_cells,0,0,pme_slice,2026-12-19T23:57Z,build/pme_slice/place.v
+vt_slvt_pct,19.9,32,pme_top,2026-12-19T23:57Z,build/pme_top/place.v
+vt_banned_cells,0,0,pme_top,2026-12-19T23:57Z,build/pme_top/place.v
+flat_func_fast_unannotated_drivers,1305,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_func_fast_setup_wns_ps,163.9,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_func_fast_setup_tns_ps,0.0,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_func_fast_hold_wns_ps,-5.6,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_func_fast_hold_tns_ps,-243.2,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_func_slow_unannotated_drivers,1305,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_func_slow_setup_wns_ps,-61.7,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_func_slow_setup_tns_ps,-803.1,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_func_slow_hold_wns_ps,0.0,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_func_slow_hold_tns_ps,0.0,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_shift_fast_unannotated_drivers,1305,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_shift_fast_setup_wns_ps,5327.6,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_shift_fast_setup_tns_ps,0.0,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_shift_fast_hold_wns_ps,-5.6,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_shift_fast_hold_tns_ps,-243.2,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_shift_slow_unannotated_drivers,1305,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_shift_slow_setup_wns_ps,5111.8,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_shift_slow_setup_tns_ps,0.0,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_shift_slow_hold_wns_ps,0.2,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+flat_shift_slow_hold_tns_ps,0.0,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
