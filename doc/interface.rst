@@ -212,13 +212,20 @@ Flow control
 
 ``out_ready`` may be held low for any time. The engine then holds its
 records. When its storage fills, ``in_ready`` falls, and no record is lost.
-The engine stops taking payload when any of these holds:
+The broadcast of beats to the slices stops when any of these holds:
 
 - a slice's beat queue has no room (the broadcast waits for credits from
   every slice);
-- eight packets have been taken whose end records have not left;
-- the newest beat is 496 beats ahead of the oldest position whose record
-  has not left.
+- the beat starts a packet, and eight packets that were broadcast still
+  wait for their end record to be formed;
+- the newest beat is 496 beats ahead of the frontier, the oldest position
+  for which the merge has not yet formed every record.
+
+A record is formed when it leaves the merge for the two-entry output stage,
+whose records are complete. While the broadcast waits, the input buffer and
+the gearbox fill, and then ``in_ready`` falls. So with ``out_ready`` low, up
+to two words and a beat more than the bounds above are taken, for example
+about ten packets of 64 bytes in all.
 
 With ``out_ready`` high and sparse matches, the engine takes one eight-byte
 beat in every core cycle. The latency from the cycle in which a word is
