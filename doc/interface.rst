@@ -223,9 +223,11 @@ The broadcast of beats to the slices stops when any of these holds:
 
 A record is formed when it leaves the merge for the two-entry output stage,
 whose records are complete. While the broadcast waits, the input buffer and
-the gearbox fill, and then ``in_ready`` falls. So with ``out_ready`` low, up
-to two words and a beat more than the bounds above are taken, for example
-about ten packets of 64 bytes in all.
+the gearbox fill, and then ``in_ready`` falls. So with ``out_ready`` low and
+no match, the engine takes the eight packets whose end records are not
+formed, two more whose end records wait in the output stage, and what the
+input buffer and the gearbox hold. For packets of 64 bytes that is about 42
+words.
 
 With ``out_ready`` high and sparse matches, the engine takes one eight-byte
 beat in every core cycle. The latency from the cycle in which a word is
