@@ -409,8 +409,15 @@ Requests that meet
        use the new mask; earlier beats may use either.
    * - Changing a pattern during traffic
      - Write ``E`` with the pattern's bits cleared, change the entries,
-       then write ``E`` again. No record then comes from a mix of old and
-       new entries.
+       then write ``E`` again. While its bits of ``E`` are clear the
+       pattern reports nothing. The engine does not fence a change against
+       packets in flight: a packet that is open at a slice while its
+       entries change keeps its state, so a match of the changed pattern
+       in that packet may come from old and new entries. Every packet whose
+       first word is taken after the response of the last entry write is
+       scanned with the new entries alone. To rule out a mixed match, set
+       ``E`` again only after such a packet has come out, which the
+       record's consumer sees and the register port cannot.
    * - Two AXI accesses to one register
      - They are served one at a time; a write waiting at the same edge as a
        read goes first, so the read returns the written value.
@@ -434,14 +441,16 @@ least two whole ``clk_axi`` cycles (four ``clk_core`` cycles). Hold
      - Outcome
    * - Core reset alone, in mid-packet or in a match burst
      - The payload path, the slices' pipelines, state, masks and match
-       storage, the tags, the counters, ``SCAN_ENABLE`` and the staging
-       register are cleared, and every record not yet taken is dropped. The
+       storage, the tags, the counters, ``SCAN_ENABLE``, ``READ_SELECT``
+       and the staging register are cleared, and every record not yet taken is dropped. The
        tables keep their contents. ``in_ready`` and ``out_valid`` are low
        from the first edge at which the reset is seen until software sets
        ``SCAN_ENABLE`` again. ``STATUS.CORE_RESET`` is set.
    * - Core reset during ``CLEAR_TABLES``
-     - The clear stops. The entries already cleared stay cleared, and the
-       others keep their contents; run the clear again.
+     - The clear stops. It runs through the byte values in ascending order,
+       so the entries below some byte value are cleared and the others keep
+       their contents, with the entry at that value in either state; run
+       the clear again.
    * - Core reset during an AXI transfer
      - An access whose done the AXI side saw before it saw the reset
        completes with OKAY, and its effect stays where the reset does not
@@ -450,16 +459,22 @@ least two whole ``clk_axi`` cycles (four ``clk_core`` cycles). Hold
        ``WRITE_ENTRY`` that had already reached its slice may or may not
        have written the entry, so write it again. A transfer whose
        handshake falls at an edge where the AXI side sees the core in reset
-       completes with SLVERR and never reaches the core. While the AXI side
-       sees the core in reset, it raises no ready.
+       completes with SLVERR and never reaches the core. The AXI side sees
+       the core in reset at each ``clk_axi`` edge at which the top's core
+       reset register is asserted, that is from the first ``clk_axi`` edge
+       after the first ``clk_core`` edge that samples ``rst_core_n`` low.
+       A ready raised before then can still complete a handshake at that
+       edge, with SLVERR. While it sees the core in reset, the AXI side
+       raises no ready.
    * - AXI reset alone
      - Clears the AXI side only. A transfer whose response has not been
        sent is abandoned. A write whose address and data were both accepted
        before the reset edge has taken effect; any other has not.
        ``STATUS.CORE_RESET`` is set. Scanning goes on.
    * - Access in the first cycle after a reset ends
-     - After an AXI reset, a transfer presented in the first ``clk_axi``
-       cycle is accepted one cycle later. After a core reset, the AXI side
+     - After an AXI reset, a transfer presented in the cycle after the
+       first ``clk_axi`` edge that samples ``rst_axi_n`` high is taken and
+       carried out. After a core reset, the AXI side
        raises its readys at the first ``clk_axi`` edge at which it sees the
        core out of reset, and takes the transfer at the next edge; the
        access is then carried out.
