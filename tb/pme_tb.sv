@@ -1,0 +1,2556 @@
+// Engine top-level testbench
+`timescale 1ns/1ps
+module pme_tb;
+  import pme_tb_patterns::*;
+
+  // Register map
+  localparam logic [15:0] REG_ID          = 16'h0000;
+  localparam logic [15:0] REG_PARAMS      = 16'h0004;
+  localparam logic [15:0] REG_CONTROL     = 16'h0008;
+  localparam logic [15:0] REG_STATUS      = 16'h000C;
+  localparam logic [15:0] REG_COMMAND     = 16'h0010;
+  localparam logic [15:0] REG_READ_SELECT = 16'h0014;
+  localparam logic [15:0] REG_PACKETS     = 16'h0018;
+  localparam logic [15:0] REG_MATCHES     = 16'h001C;
+  localparam logic [15:0] REG_ERR_KEEP    = 16'h0020;
+  localparam logic [15:0] REG_ERR_SOP     = 16'h0024;
+  localparam logic [15:0] REG_ERR_EMPTY   = 16'h0028;
+  localparam logic [15:0] REG_REJECTS     = 16'h002C;
+  localparam logic [15:0] REG_STAGING     = 16'h0040;
+  localparam logic [15:0] REG_READ        = 16'h0080;
+
+  localparam logic [31:0] ID_VALUE = 32'h504D_0100;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int OP_WRITE_ENTRY  = 0;
+  localparam int OP_WRITE_B      = 1;
+  localparam int OP_WRITE_E      = 2;
+  localparam int OP_CLEAR_TABLES = 3;
+
+  localparam int TARGET_TABLE = 0;
+  localparam int TARGET_B     = 1;
+  localparam int TARGET_E     = 2;
+
+  localparam int FLAG_NO_SOP   = 1;
+  localparam int FLAG_LATE_SOP = 2;
+
+  localparam int SINK_HIGH   = 0;
+  localparam int SINK_LOW    = 1;
+  localparam int SINK_RANDOM = 2;
+  localparam int SINK_BURSTY = 3;
+
+  localparam int MANDATORY = 0;
+  localparam int OPTIONAL  = 1;
+  localparam int ABSENT    = 2;
+
+  localparam int LENGTH_MAX = 24'hFF_FFFF;
+
+  // Ports
+  logic         clk_core;
+  logic         clk_axi;
+  logic         rst_core_n;
+  logic         rst_axi_n;
+  logic         in_valid;
+  logic         in_ready;
+  logic [127:0] in_data;
+  logic [15:0]  in_keep;
+  logic         in_sop;
+  logic         in_eop;
+  logic         out_valid;
+  logic         out_ready;
+  logic [63:0]  out_record;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [15:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [15:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_en;
+  logic [71:0]  scan_in;
+  logic [71:0]  scan_out;
+
+  pme_top dut (
+    .clk_core    (clk_core),
+    .clk_axi     (clk_axi),
+    .rst_core_n  (rst_core_n),
+    .rst_axi_n   (rst_axi_n),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .in_keep     (in_keep),
+    .in_sop      (in_sop),
+    .in_eop      (in_eop),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_record  (out_record),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  keep;
+    bit           sop;
+    bit           eop;
+    int           gap;
+    int           serial;
+  } word_t;
+
+  typedef struct {
+    bit is_end;
+    int tag;
+    int field;
+    int index;
+    int group;
+    int first_word;
+    int last_word;
+    bit word_end;
+  } expect_t;
+
+  typedef struct {
+    logic [1:0] resp;
+    bit         aborted;
+    int         aw_edge;
+    int         w_edge;
+    int         ar_edge;
+    int         done_edge;
+  } axi_result_t;
+
+  real period_ns = 0.941;
+  real high_ns = 0.470;
+  real low_ns = 0.471;
+  int  cycle = 0;
+  int  axi_cycle = 0;
+  int  errors = 0;
+  bit  bench_live = 1'b0;
+  int  max_cycles = 400000;
+  int  test_deadline = 0;
+  bit  trace = 1'b0;
+  logic [1:0] last_write_resp = 2'b00;
+  int  pattern_bits = 256;
+  logic [255:0] mask_bits = '1;
+  string test_name = "";
+
+  logic [31:0] rng [4];
+
+  // reset observation, sampled at the clock edges
+  bit core_reset_seen = 1'b0;
+  bit axi_saw_core_reset = 1'b0;
+  bit axi_saw_axi_reset = 1'b0;
+  int core_low_first_axi_edge = -1;
+  int core_low_last_axi_edge = -1;
+  int axi_reset_first_edge = -1;
+
+  // payload source
+  word_t word_queue[$];
+  word_t current;
+  bit    have_word = 1'b0;
+  int    gap_left = 0;
+  bit    will_accept = 1'b0;
+  int    next_serial = 0;
+  int    accept_cycle[int];
+  int    words_accepted = 0;
+  int    last_accept_cycle = 0;
+  int    gap_percent = 0;
+  int    gap_max = 0;
+
+  // throughput window
+  bit    measure_on = 1'b0;
+  bit    measure_started = 1'b0;
+  int    measure_first = 0;
+  int    measure_last = 0;
+  int    measure_last_beats = 0;
+  longint measure_bytes = 0;
+
+  // record sink
+  int    sink_mode = SINK_HIGH;
+  int    sink_percent = 100;
+  int    sink_stall_max = 50;
+  bit    sink_state = 1'b1;
+  int    sink_run_left = 0;
+  bit    held_valid = 1'b0;
+  logic [63:0] held_record;
+  int    first_valid = 0;
+
+  // scoreboard
+  expect_t expected[$];
+  Pattern  active[$];
+  int      next_tag = 0;
+  int      packet_matches = 0;
+  bit      scoreboard_broken = 1'b0;
+  int      records_taken = 0;
+  int      group_records [3];
+  logic [63:0] last_end_record;
+
+  // order assertion
+  bit have_last = 1'b0;
+  bit last_end = 1'b0;
+  int last_tag = 0;
+  int last_offset = 0;
+  int last_index = 0;
+
+  // latency
+  bit latency_on = 1'b0;
+  int latency_max = -1;
+  int latency_samples = 0;
+
+  // table update window
+  int update_clear_request = -1;
+  int update_set_response = -1;
+
+  // scan enable state seen from the ports
+  bit core_quiet = 1'b0;
+  bit scan_off = 1'b0;
+
+  // register shadows
+  logic [255:0] table_shadow [8][256];
+  bit           tables_known = 1'b0;
+  logic [255:0] boundary_shadow [8];
+  logic [255:0] report_shadow [8];
+  logic [31:0]  staging_shadow [8];
+
+  // counters expected from the traffic
+  int model_packets = 0;
+  int model_matches = 0;
+  int model_err_keep = 0;
+  int model_err_sop = 0;
+  int model_err_empty = 0;
+
+  // packet under construction
+  bit [7:0] packet_byte[$];
+  bit       packet_enable[$];
+  bit [7:0] filler_byte[$];
+
+  bit traffic_run = 1'b0;
+  int traffic_kind = 0;
+  PatternSet traffic_set;
+
+  // ---------------------------------------------------------------------------
+  // Messages
+
+  function automatic void note(string text);
+    $display("%8d  %s", cycle, text);
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 25) $display("%8d  ERROR %s: %s", cycle, test_name, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Random numbers, one stream each for generation, idle data and the sink
+
+  function automatic logic [31:0] rand32(int stream);
+    logic [31:0] x;
+    x = rng[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    rng[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int rand_range(int stream, int low, int high);
+    return low + int'(rand32(stream) % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int stream, int percent);
+    return rand_range(stream, 0, 99) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks: clk_axi rises with every second clk_core rising edge
+
+  initial begin
+    clk_core = 1'b0;
+    clk_axi = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns);
+      clk_core = 1'b1;
+      clk_axi = ~clk_axi;
+      #(high_ns);
+      clk_core = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    core_reset_seen <= !rst_core_n;
+  end
+
+  always @(posedge clk_axi) begin
+    axi_cycle <= axi_cycle + 1;
+    axi_saw_core_reset <= !rst_core_n;
+    axi_saw_axi_reset <= !rst_axi_n;
+    if (!rst_core_n && !axi_saw_core_reset) core_low_first_axi_edge <= axi_cycle + 1;
+    if (!rst_core_n) core_low_last_axi_edge <= axi_cycle + 1;
+    if (!rst_axi_n && !axi_saw_axi_reset) axi_reset_first_edge <= axi_cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core-side step at every falling clk_core edge: source, sink and checks
+
+  always @(negedge clk_core) begin
+    if (bench_live) core_step();
+  end
+
+  // Response channels stay idle while the AXI side is in reset
+  always @(negedge clk_core) begin
+    if (bench_live && clk_axi && axi_saw_axi_reset && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+      fail("bvalid or rvalid high during AXI reset");
+  end
+
+  function automatic void core_flush();
+    word_queue.delete();
+    have_word = 1'b0;
+    will_accept = 1'b0;
+    expected.delete();
+    packet_matches = 0;
+    next_tag = 0;
+    have_last = 1'b0;
+    held_valid = 1'b0;
+    for (int w = 0; w < 8; w++) staging_shadow[w] = '0;
+    for (int s = 0; s < 8; s++) begin
+      boundary_shadow[s] = '0;
+      report_shadow[s] = '0;
+    end
+    model_packets = 0;
+    model_matches = 0;
+    model_err_keep = 0;
+    model_err_sop = 0;
+    model_err_empty = 0;
+    core_quiet = 1'b1;
+    scan_off = 1'b0;
+  endfunction
+
+  function automatic void idle_payload();
+    in_valid = 1'b0;
+    in_data = {rand32(1), rand32(1), rand32(1), rand32(1)};
+    in_keep = rand32(1);
+    in_sop = rand32(1) & 1;
+    in_eop = rand32(1) & 1;
+  endfunction
+
+  function automatic void core_step();
+    if (cycle > max_cycles || (test_deadline > 0 && cycle > test_deadline)) begin
+      fail($sformatf("watchdog: test still running at cycle %0d", cycle));
+      finish_run();
+    end
+    if (errors > 40) finish_run();
+
+    if (core_reset_seen) begin
+      core_flush();
+      if (in_ready !== 1'b0) fail("in_ready high during core reset");
+      if (out_valid !== 1'b0) fail("out_valid high during core reset");
+      idle_payload();
+      out_ready = rand32(2) & 1;
+      return;
+    end
+
+    drive_payload();
+    take_records();
+
+    if (core_quiet) begin
+      if (in_ready !== 1'b0) fail("in_ready high after a core reset before SCAN_ENABLE was set");
+      if (out_valid !== 1'b0) fail("out_valid high after a core reset before SCAN_ENABLE was set");
+    end
+    if (scan_off && in_ready !== 1'b0) fail("in_ready high with SCAN_ENABLE clear");
+  endfunction
+
+  function automatic void drive_payload();
+    if (will_accept) begin
+      if (trace) $display("%8d  word %0d taken, keep %h%s%s", cycle, current.serial, current.keep,
+                          current.sop ? " sop" : "", current.eop ? " eop" : "");
+      accept_cycle[current.serial] = cycle;
+      words_accepted++;
+      last_accept_cycle = cycle;
+      if (measure_on) begin
+        if (!measure_started) begin
+          measure_started = 1'b1;
+          measure_first = cycle;
+        end
+        measure_last = cycle;
+        measure_bytes += $countones(current.keep);
+        measure_last_beats = (current.keep[15:8] != 0) ? 2 : 1;
+      end
+      have_word = 1'b0;
+    end
+
+    if (!have_word && word_queue.size() != 0) begin
+      current = word_queue.pop_front();
+      have_word = 1'b1;
+      gap_left = current.gap;
+    end
+
+    if (have_word && gap_left == 0) begin
+      in_valid = 1'b1;
+      in_data = current.data;
+      in_keep = current.keep;
+      in_sop = current.sop;
+      in_eop = current.eop;
+    end else begin
+      if (have_word) gap_left--;
+      idle_payload();
+    end
+    will_accept = in_valid && (in_ready === 1'b1);
+  endfunction
+
+  function automatic void take_records();
+    bit ready;
+    case (sink_mode)
+      SINK_LOW:    ready = 1'b0;
+      SINK_RANDOM: ready = chance(2, sink_percent);
+      SINK_BURSTY: begin
+        if (sink_run_left <= 0) begin
+          sink_state = !sink_state;
+          sink_run_left = sink_state ? rand_range(2, 1, 60) : rand_range(2, 1, sink_stall_max);
+        end
+        sink_run_left--;
+        ready = sink_state;
+      end
+      default:     ready = 1'b1;
+    endcase
+    out_ready = ready;
+
+    // records are held until taken
+    if (held_valid) begin
+      if (out_valid !== 1'b1) fail("record withdrawn before it was taken");
+      else if (out_record !== held_record)
+        fail($sformatf("record changed from %h to %h before it was taken", held_record, out_record));
+    end
+    if (out_valid === 1'b1 && !held_valid) first_valid = cycle;
+    if (out_valid === 1'b1 && ready) begin
+      score(out_record, first_valid);
+      held_valid = 1'b0;
+    end else if (out_valid === 1'b1) begin
+      held_valid = 1'b1;
+      held_record = out_record;
+    end else begin
+      held_valid = 1'b0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard
+
+  function automatic string describe(bit is_end, int tag, int field, int low);
+    if (is_end) return $sformatf("end(tag %0d, length %0d, count %0d)", tag, field, low);
+    return $sformatf("match(tag %0d, offset %0d, pattern %0d)", tag, field, low);
+  endfunction
+
+  function automatic string describe_expect(expect_t item);
+    return describe(item.is_end, item.tag, item.field, item.index);
+  endfunction
+
+  function automatic int word_time(int serial);
+    if (accept_cycle.exists(serial)) return accept_cycle[serial];
+    return 32'h7FFF_FFFF;
+  endfunction
+
+  // Decide whether a record of a changing pattern must, may or must not appear
+  function automatic int classify(expect_t item);
+    if (item.is_end || item.group == 0) return MANDATORY;
+    if (item.group == 1) begin
+      if (update_clear_request < 0) return MANDATORY;
+      if (update_set_response < 0 || word_time(item.last_word) <= update_set_response) return OPTIONAL;
+      return ABSENT;
+    end
+    if (update_set_response >= 0 && word_time(item.first_word) > update_set_response) return MANDATORY;
+    return OPTIONAL;
+  endfunction
+
+  function automatic void check_order(bit is_end, int tag, int field, int low);
+    if (!have_last) begin
+      if (tag != 0) fail($sformatf("first record after reset has tag %0d", tag));
+    end else if (last_end) begin
+      if (tag != ((last_tag + 1) & 16'hFFFF))
+        fail($sformatf("%s follows the end record of tag %0d", describe(is_end, tag, field, low), last_tag));
+    end else if (tag != last_tag) begin
+      fail($sformatf("%s arrives before the end record of tag %0d", describe(is_end, tag, field, low), last_tag));
+    end else if (!is_end && (field < last_offset || (field == last_offset && low <= last_index))) begin
+      fail($sformatf("%s goes backwards from offset %0d, pattern %0d", describe(is_end, tag, field, low),
+                     last_offset, last_index));
+    end
+    have_last = 1'b1;
+    last_end = is_end;
+    last_tag = tag;
+    last_offset = field;
+    last_index = low;
+  endfunction
+
+  function automatic void score(logic [63:0] record, int valid_cycle);
+    bit is_end;
+    int tag;
+    int field;
+    int low;
+    expect_t head;
+    int status;
+
+    is_end = record[63];
+    tag = record[55:40];
+    field = record[39:16];
+    low = is_end ? int'(record[15:0]) : int'(record[10:0]);
+    records_taken++;
+    if (trace) $display("%8d  record %s, first valid at %0d", cycle, describe(is_end, tag, field, low), valid_cycle);
+    if ($isunknown(record)) fail($sformatf("record %h has unknown bits", record));
+    if (record[62:56] != 0) fail($sformatf("record %h has reserved bits 62:56 set", record));
+    if (!is_end && record[15:11] != 0) fail($sformatf("match record %h has bits 15:11 set", record));
+    check_order(is_end, tag, field, low);
+    if (scoreboard_broken) return;
+
+    forever begin
+      if (expected.size() == 0) begin
+        fail($sformatf("extra record %s", describe(is_end, tag, field, low)));
+        scoreboard_broken = 1'b1;
+        return;
+      end
+      head = expected[0];
+      status = classify(head);
+      if (status == ABSENT) begin
+        void'(expected.pop_front());
+        continue;
+      end
+      if (head.is_end == is_end && head.tag == tag && head.field == field && (is_end || head.index == low)) break;
+      if (status == OPTIONAL) begin
+        void'(expected.pop_front());
+        continue;
+      end
+      fail($sformatf("got %s, expected %s", describe(is_end, tag, field, low), describe_expect(head)));
+      scoreboard_broken = 1'b1;
+      return;
+    end
+
+    void'(expected.pop_front());
+    if (is_end) begin
+      int count;
+      count = packet_matches > 65535 ? 65535 : packet_matches;
+      if (low != count) fail($sformatf("%s: %0d match records were sent", describe(is_end, tag, field, low), count));
+      packet_matches = 0;
+      last_end_record = record;
+    end else begin
+      packet_matches++;
+      model_matches++;
+      group_records[head.group]++;
+      if (latency_on && head.word_end) begin
+        int latency;
+        latency = valid_cycle - word_time(head.last_word);
+        latency_samples++;
+        if (latency > latency_max) latency_max = latency;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Payload generation and the reference search
+
+  function automatic bit [7:0] filler();
+    return filler_byte[rand32(0) % filler_byte.size()];
+  endfunction
+
+  function automatic void set_filler(int low, int high);
+    filler_byte.delete();
+    for (int v = low; v <= high; v++) filler_byte.push_back(v);
+  endfunction
+
+  function automatic void set_filler_text(string text);
+    filler_byte.delete();
+    for (int i = 0; i < text.len(); i++) filler_byte.push_back(text[i]);
+  endfunction
+
+  function automatic void packet_begin(int length);
+    packet_byte.delete();
+    packet_enable.delete();
+    for (int i = 0; i < length; i++) begin
+      packet_byte.push_back(filler());
+      packet_enable.push_back(1'b1);
+    end
+  endfunction
+
+  // Place literal text so that it ends on the given offset
+  function automatic void packet_put(int end_offset, string text);
+    for (int k = 0; k < text.len(); k++) packet_byte[end_offset - text.len() + 1 + k] = text[k];
+  endfunction
+
+  function automatic bit [7:0] pick(byte_set_t set);
+    for (int tries = 0; tries < 64; tries++) begin
+      bit [7:0] v;
+      v = rand32(0);
+      if (set[v]) return v;
+    end
+    for (int v = 0; v < 256; v++) if (set[v]) return v;
+    return 0;
+  endfunction
+
+  // Place an instance of a pattern, a random member of each byte set
+  function automatic void packet_put_pattern(int end_offset, Pattern p);
+    for (int k = 0; k < p.size(); k++) packet_byte[end_offset - p.size() + 1 + k] = pick(p.position[k]);
+  endfunction
+
+  function automatic int pick_gap();
+    if (gap_percent == 0 || !chance(0, gap_percent)) return 0;
+    return rand_range(0, 1, gap_max);
+  endfunction
+
+  function automatic bit keep_is_prefix(logic [15:0] keep);
+    logic [15:0] next;
+    next = keep + 16'd1;
+    return (keep & next) == 16'd0;
+  endfunction
+
+  function automatic void use_patterns(PatternSet set);
+    active.delete();
+    foreach (set.pattern[n]) begin
+      int at;
+      at = active.size();
+      while (at > 0 && active[at - 1].index() > set.pattern[n].index()) at--;
+      active.insert(at, set.pattern[n]);
+    end
+  endfunction
+
+  // Send the packet under construction and add its records to the scoreboard
+  function automatic void packet_send(int flags);
+    int words;
+    int first_serial;
+    int offset_of[$];
+    bit [7:0] value_of[$];
+    int last_enabled[$];
+    expect_t item;
+
+    words = (packet_byte.size() + 15) / 16;
+    if (words == 0) words = 1;
+    first_serial = next_serial;
+
+    for (int w = 0; w < words; w++) begin
+      word_t word;
+      int last_j;
+      last_j = -1;
+      word.data = {rand32(0), rand32(0), rand32(0), rand32(0)};
+      word.keep = '0;
+      for (int j = 0; j < 16; j++) begin
+        int o;
+        o = 16 * w + j;
+        if (o < packet_byte.size()) begin
+          word.data[8 * j +: 8] = packet_byte[o];
+          if (packet_enable[o]) begin
+            word.keep[j] = 1'b1;
+            last_j = j;
+          end
+        end
+      end
+      last_enabled.push_back(last_j);
+      word.sop = (w == 0);
+      word.eop = (w == words - 1);
+      if ((flags & FLAG_NO_SOP) != 0 && w == 0) word.sop = 1'b0;
+      if ((flags & FLAG_LATE_SOP) != 0 && w == words - 1 && words > 1) word.sop = 1'b1;
+      word.gap = pick_gap();
+      word.serial = next_serial++;
+      if (!keep_is_prefix(word.keep) || (word.keep != 16'hFFFF && !word.eop)) model_err_keep++;
+      if (word.sop != (w == 0)) model_err_sop++;
+      word_queue.push_back(word);
+    end
+
+    // enabled bytes in order, with their offsets
+    for (int o = 0; o < packet_byte.size(); o++) begin
+      if (packet_enable[o]) begin
+        offset_of.push_back(o);
+        value_of.push_back(packet_byte[o]);
+      end
+    end
+
+    // plain search: a pattern matches where its last byte lands
+    for (int i = 0; i < offset_of.size(); i++) begin
+      foreach (active[n]) begin
+        Pattern p;
+        int length;
+        bit hit;
+        p = active[n];
+        length = p.size();
+        if (i + 1 < length) continue;
+        hit = 1'b1;
+        for (int k = 0; k < length; k++) begin
+          if (!p.position[k][value_of[i - length + 1 + k]]) begin
+            hit = 1'b0;
+            break;
+          end
+        end
+        if (!hit) continue;
+        item.is_end = 1'b0;
+        item.tag = next_tag;
+        item.field = offset_of[i] > LENGTH_MAX ? LENGTH_MAX : offset_of[i];
+        item.index = p.index();
+        item.group = p.group;
+        item.first_word = first_serial + offset_of[i - length + 1] / 16;
+        item.last_word = first_serial + offset_of[i] / 16;
+        item.word_end = (offset_of[i] % 16) == last_enabled[offset_of[i] / 16];
+        expected.push_back(item);
+      end
+    end
+
+    item.is_end = 1'b1;
+    item.tag = next_tag;
+    item.field = offset_of.size() > LENGTH_MAX ? LENGTH_MAX : offset_of.size();
+    item.index = 0;
+    item.group = 0;
+    item.first_word = first_serial;
+    item.last_word = first_serial + words - 1;
+    item.word_end = 1'b0;
+    expected.push_back(item);
+
+    next_tag = (next_tag + 1) & 16'hFFFF;
+    model_packets++;
+    if (offset_of.size() == 0) model_err_empty++;
+  endfunction
+
+  function automatic void send_filler_packet(int length);
+    packet_begin(length);
+    packet_send(0);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // The middle of a clk_axi cycle, where the AXI master drives and samples
+  task automatic axi_mid();
+    @(posedge clk_axi);
+    @(negedge clk_core);
+  endtask
+
+  // A falling clk_core edge in the given clk_axi phase (late: a clk_axi edge comes next)
+  task automatic wait_phase(bit late);
+    @(negedge clk_core);
+    while ((clk_axi == 1'b0) != late) @(negedge clk_core);
+  endtask
+
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    while ((expected.size() != 0 || word_queue.size() != 0 || have_word) && waited < limit && !scoreboard_broken) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (scoreboard_broken) return;
+    if (expected.size() != 0 || word_queue.size() != 0 || have_word) begin
+      if (expected.size() != 0)
+        fail($sformatf("%0d records missing after %0d cycles, next %s", expected.size(), limit,
+                       describe_expect(expected[0])));
+      else
+        fail($sformatf("%0d words not taken after %0d cycles", word_queue.size() + have_word, limit));
+      scoreboard_broken = 1'b1;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+
+  function automatic void control_before(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    if (address[15:2] == REG_CONTROL[15:2] && strobe[0] && data[0]) begin
+      core_quiet = 1'b0;
+      scan_off = 1'b0;
+    end
+  endfunction
+
+  function automatic void control_after(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+                                        logic [1:0] resp);
+    if (address[15:2] == REG_CONTROL[15:2] && strobe[0] && !data[0] && resp == OKAY) scan_off = 1'b1;
+  endfunction
+
+  task automatic axi_write_full(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                input int data_lag, output axi_result_t result);
+    int address_wait;
+    int data_wait;
+    int steps;
+    bit address_done;
+    bit data_done;
+    bit address_take;
+    bit data_take;
+    bit response_take;
+    logic [1:0] response;
+    int address_seen;
+    int data_seen;
+
+    address_seen = -1;
+    data_seen = -1;
+    address_wait = data_lag < 0 ? -data_lag : 0;
+    data_wait = data_lag > 0 ? data_lag : 0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    steps = 0;
+    result.resp = 2'bxx;
+    result.aborted = 1'b0;
+    result.aw_edge = -1;
+    result.w_edge = -1;
+    result.ar_edge = -1;
+    result.done_edge = -1;
+    control_before(address, data, strobe);
+
+    forever begin
+      if (!rst_axi_n) begin
+        result.aborted = 1'b1;
+        break;
+      end
+      axi_awvalid = !address_done && address_wait == 0;
+      axi_awaddr = axi_awvalid ? address : 16'(rand32(1));
+      axi_wvalid = !data_done && data_wait == 0;
+      axi_wdata = axi_wvalid ? data : rand32(1);
+      axi_wstrb = axi_wvalid ? strobe : 4'(rand32(1));
+      axi_bready = 1'b1;
+      if (axi_awvalid && address_seen < 0) address_seen = axi_cycle + 1;
+      if (axi_wvalid && data_seen < 0) data_seen = axi_cycle + 1;
+      address_take = axi_awvalid && axi_awready === 1'b1;
+      data_take = axi_wvalid && axi_wready === 1'b1;
+      response_take = axi_bvalid === 1'b1;
+      if ((address_take && address_seen == axi_cycle + 1) || (data_take && data_seen == axi_cycle + 1))
+        fail($sformatf("write %h taken at the edge where its valid is first seen", address));
+      response = axi_bresp;
+      if (response_take && !(address_done && data_done)) fail($sformatf("write %h: response before the write was taken", address));
+      if ((address_take || data_take) && axi_saw_core_reset)
+        fail($sformatf("write %h taken while the AXI side sees the core in reset", address));
+      axi_mid();
+      if (address_wait > 0) address_wait--;
+      if (data_wait > 0) data_wait--;
+      if (address_take) begin
+        address_done = 1'b1;
+        result.aw_edge = axi_cycle;
+      end
+      if (data_take) begin
+        data_done = 1'b1;
+        result.w_edge = axi_cycle;
+      end
+      if (axi_saw_axi_reset) begin
+        result.aborted = 1'b1;
+        break;
+      end
+      if (response_take) begin
+        result.resp = response;
+        result.done_edge = axi_cycle;
+        break;
+      end
+      steps++;
+      if (steps > 3000) begin
+        fail($sformatf("write %h: no response after %0d clk_axi cycles", address, steps));
+        result.aborted = 1'b1;
+        break;
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    if (!result.aborted && result.resp !== OKAY && result.resp !== SLVERR)
+      fail($sformatf("write %h: response %b", address, result.resp));
+    if (!result.aborted) control_after(address, data, strobe, result.resp);
+  endtask
+
+  task automatic axi_read_full(input logic [15:0] address, output axi_result_t result, output logic [31:0] data);
+    int steps;
+    bit address_done;
+    bit address_take;
+    bit data_take;
+    logic [1:0] response;
+    logic [31:0] value;
+    int address_seen;
+
+    address_seen = -1;
+    address_done = 1'b0;
+    steps = 0;
+    data = 'x;
+    result.resp = 2'bxx;
+    result.aborted = 1'b0;
+    result.aw_edge = -1;
+    result.w_edge = -1;
+    result.ar_edge = -1;
+    result.done_edge = -1;
+
+    forever begin
+      if (!rst_axi_n) begin
+        result.aborted = 1'b1;
+        break;
+      end
+      axi_arvalid = !address_done;
+      axi_araddr = axi_arvalid ? address : 16'(rand32(1));
+      axi_rready = 1'b1;
+      if (axi_arvalid && address_seen < 0) address_seen = axi_cycle + 1;
+      address_take = axi_arvalid && axi_arready === 1'b1;
+      data_take = axi_rvalid === 1'b1;
+      if (address_take && address_seen == axi_cycle + 1)
+        fail($sformatf("read %h taken at the edge where its valid is first seen", address));
+      response = axi_rresp;
+      value = axi_rdata;
+      if (data_take && !address_done) fail($sformatf("read %h: data before the address was taken", address));
+      if (address_take && axi_saw_core_reset)
+        fail($sformatf("read %h taken while the AXI side sees the core in reset", address));
+      axi_mid();
+      if (address_take) begin
+        address_done = 1'b1;
+        result.ar_edge = axi_cycle;
+      end
+      if (axi_saw_axi_reset) begin
+        result.aborted = 1'b1;
+        break;
+      end
+      if (data_take) begin
+        result.resp = response;
+        result.done_edge = axi_cycle;
+        data = value;
+        break;
+      end
+      steps++;
+      if (steps > 3000) begin
+        fail($sformatf("read %h: no data after %0d clk_axi cycles", address, steps));
+        result.aborted = 1'b1;
+        break;
+      end
+    end
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    if (!result.aborted && result.resp !== OKAY && result.resp !== SLVERR)
+      fail($sformatf("read %h: response %b", address, result.resp));
+  endtask
+
+  task automatic reg_write_resp(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] want);
+    axi_result_t result;
+    axi_write_full(address, data, strobe, 0, result);
+    last_write_resp = result.aborted ? 2'b11 : result.resp;
+    if (trace) $display("%8d  write %h = %h, strobes %b: response %b", cycle, address, data, strobe, result.resp);
+    if (result.aborted) fail($sformatf("write %h abandoned", address));
+    else if (result.resp !== want)
+      fail($sformatf("write %h = %h (strobes %b): response %b, expected %b", address, data, strobe, result.resp, want));
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    reg_write_resp(address, data, 4'hF, OKAY);
+  endtask
+
+  task automatic reg_read_resp(logic [15:0] address, output logic [31:0] data, input logic [1:0] want);
+    axi_result_t result;
+    axi_read_full(address, result, data);
+    if (result.aborted) fail($sformatf("read %h abandoned", address));
+    else if (result.resp !== want)
+      fail($sformatf("read %h: response %b, expected %b", address, result.resp, want));
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    reg_read_resp(address, data, OKAY);
+  endtask
+
+  task automatic reg_expect_mask(logic [15:0] address, logic [31:0] want, logic [31:0] mask);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (want & mask))
+      fail($sformatf("read %h = %h, expected %h under mask %h", address, value, want, mask));
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] want);
+    reg_expect_mask(address, want, 32'hFFFF_FFFF);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tables, masks and control
+
+  function automatic logic [31:0] command_word(int op, int slice, int value);
+    return {8'h00, 8'(value), 5'b0, 3'(slice), 6'b0, 2'(op)};
+  endfunction
+
+  function automatic logic [31:0] select_word(int target, int lane, int slice, int value);
+    return {8'h00, 8'(value), 5'b0, 3'(slice), 1'b0, 3'(lane), 2'b0, 2'(target)};
+  endfunction
+
+  task automatic stage(logic [255:0] value);
+    for (int w = 0; w < 8; w++) begin
+      if (staging_shadow[w] !== value[32 * w +: 32]) begin
+        reg_write(REG_STAGING + 16'(4 * w), value[32 * w +: 32]);
+        if (last_write_resp == OKAY) staging_shadow[w] = value[32 * w +: 32];
+      end
+    end
+  endtask
+
+  task automatic write_entry(int slice, int value, logic [255:0] content);
+    stage(content);
+    reg_write(REG_COMMAND, command_word(OP_WRITE_ENTRY, slice, value));
+    if (last_write_resp == OKAY) table_shadow[slice][value] = content;
+  endtask
+
+  task automatic write_boundary(int slice, logic [255:0] content);
+    stage(content);
+    reg_write(REG_COMMAND, command_word(OP_WRITE_B, slice, 0));
+    if (last_write_resp == OKAY) boundary_shadow[slice] = content;
+  endtask
+
+  task automatic write_report(int slice, logic [255:0] content);
+    stage(content);
+    reg_write(REG_COMMAND, command_word(OP_WRITE_E, slice, 0));
+    if (last_write_resp == OKAY) report_shadow[slice] = content;
+  endtask
+
+  // Poll CLEAR_BUSY; the clear takes 256 core cycles from its start, and the margin covers the polling
+  task automatic wait_clear_done(int started);
+    logic [31:0] status;
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (status[2] && cycle - started < 8000);
+    if (status[2]) fail("CLEAR_BUSY still set 8,000 cycles after CLEAR_TABLES");
+    else if (cycle - started > 256 + 48)
+      fail($sformatf("CLEAR_BUSY set for %0d core cycles after the CLEAR_TABLES response, not 256", cycle - started));
+  endtask
+
+  task automatic clear_tables();
+    reg_write(REG_COMMAND, command_word(OP_CLEAR_TABLES, 0, 0));
+    wait_clear_done(cycle);
+    for (int s = 0; s < 8; s++)
+      for (int v = 0; v < 256; v++) table_shadow[s][v] = '1;
+    tables_known = 1'b1;
+  endtask
+
+  task automatic load_masks(PatternSet set);
+    for (int s = 0; s < 8; s++) begin
+      if (set.boundary[s] !== boundary_shadow[s]) write_boundary(s, set.boundary[s]);
+      if (set.report[s] !== report_shadow[s]) write_report(s, set.report[s]);
+    end
+  endtask
+
+  // Write the entries that differ from what the tables hold, then the masks
+  task automatic load_patterns(PatternSet set, int skip_group);
+    int writes;
+    writes = 0;
+    set.build(skip_group);
+    if (!tables_known) clear_tables();
+    for (int s = 0; s < 8; s++) begin
+      for (int v = 0; v < 256; v++) begin
+        if (set.entry[s][v] !== table_shadow[s][v]) begin
+          write_entry(s, v, set.entry[s][v]);
+          writes++;
+        end
+      end
+    end
+    load_masks(set);
+    note($sformatf("%s: %0d patterns loaded, %0d entries written", test_name, set.pattern.size(), writes));
+  endtask
+
+  task automatic read_select(int target, int lane, int slice, int value, output logic [255:0] content);
+    logic [31:0] word;
+    reg_write(REG_READ_SELECT, select_word(target, lane, slice, value));
+    for (int w = 0; w < 8; w++) begin
+      reg_read(REG_READ + 16'(4 * w), word);
+      content[32 * w +: 32] = word;
+    end
+  endtask
+
+  task automatic expect_entry(int slice, int value, int lane, logic [255:0] want);
+    logic [255:0] content;
+    read_select(TARGET_TABLE, lane, slice, value, content);
+    if (content !== want)
+      fail($sformatf("entry %02h of slice %0d, lane %0d reads %h, expected %h", value, slice, lane, content, want));
+  endtask
+
+  task automatic expect_mask(int target, int slice, logic [255:0] want);
+    logic [255:0] content;
+    read_select(target, rand_range(0, 0, 7), slice, rand_range(0, 0, 255), content);
+    want = want & mask_bits;
+    if (content !== want)
+      fail($sformatf("mask %s of slice %0d reads %h, expected %h", target == TARGET_B ? "B" : "E", slice, content, want));
+  endtask
+
+  task automatic enable_scan();
+    reg_write(REG_CONTROL, 32'h1);
+  endtask
+
+  task automatic disable_scan();
+    reg_write(REG_CONTROL, 32'h0);
+  endtask
+
+  task automatic expect_counters();
+    reg_expect(REG_PACKETS, model_packets);
+    reg_expect(REG_MATCHES, model_matches);
+    reg_expect(REG_ERR_KEEP, model_err_keep);
+    reg_expect(REG_ERR_SOP, model_err_sop);
+    reg_expect(REG_ERR_EMPTY, model_err_empty);
+  endtask
+
+  task automatic clear_status();
+    reg_write(REG_STATUS, 32'h1);
+    reg_expect_mask(REG_STATUS, 32'h0, 32'h1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset(int low_cycles);
+    rst_core_n = 1'b0;
+    wait_cycles(low_cycles);
+    rst_core_n = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  task automatic axi_reset(int low_cycles);
+    rst_axi_n = 1'b0;
+    repeat (low_cycles) axi_mid();
+    rst_axi_n = 1'b1;
+  endtask
+
+  task automatic power_on_reset();
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    in_keep = '0;
+    in_sop = 1'b0;
+    in_eop = 1'b0;
+    out_ready = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    bench_live = 1'b1;
+    wait_cycles(8);
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Background traffic
+
+  // Fill the source queue with packets from one of the test generators
+  task automatic traffic();
+    while (traffic_run) begin
+      if (word_queue.size() < 24) begin
+        case (traffic_kind)
+          1: make_mixed_packet(traffic_set, 400);
+          2: make_mixed_packet(traffic_set, 96);
+          default: make_mixed_packet(traffic_set, 200);
+        endcase
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  // A packet of filler with a few instances of the set's patterns
+  function automatic void make_mixed_packet(PatternSet set, int length_max);
+    int length;
+    int plants;
+    length = rand_range(0, 1, length_max);
+    packet_begin(length);
+    plants = rand_range(0, 0, 1 + length / 40);
+    for (int n = 0; n < plants; n++) begin
+      Pattern p;
+      p = set.pattern[rand_range(0, 0, set.pattern.size() - 1)];
+      if (p.size() <= length) packet_put_pattern(rand_range(0, p.size() - 1, length - 1), p);
+    end
+    packet_send(0);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Pattern sets
+
+  function automatic PatternSet directed_set();
+    PatternSet set;
+    set = new();
+    void'(set.add("abc", 0, 0));
+    void'(set.add("hello", 1, 0));
+    void'(set.add("kq", 0, 0));
+    void'(set.add("jm", 0, 0));
+    void'(set.add("[0-9][0-9]x", 0, 1));
+    void'(set.add("uv", 0, 1));
+    void'(set.add("\\xff\\x00", 0, 2));
+    void'(set.add("z", 0, 3));
+    void'(set.add("[a-c]b[0-3]", 0, 4));
+    void'(set.add("cmd", 1, 5));
+    void'(set.add("wxyz", 0, 6));
+    void'(set.add("xyz", 0, 6));
+    void'(set.add("yz", 0, 7));
+    return set;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Test: registers
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] words [8];
+    axi_result_t write_result;
+    axi_result_t read_result;
+    PatternSet set;
+    int start;
+
+    note("registers: ID and PARAMS");
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_ID | 16'h3, ID_VALUE);
+    reg_expect(REG_PARAMS | 16'h2, {16'h0, 4'h8, 3'b0, 9'(pattern_bits)});
+
+    note("registers: STATUS after the power-on resets");
+    reg_expect_mask(REG_STATUS, 32'h1, 32'h7);
+    reg_write_resp(REG_STATUS, 32'h1, 4'h1, SLVERR);
+    reg_expect_mask(REG_STATUS, 32'h1, 32'h1);
+    clear_status();
+
+    note("registers: CONTROL and in_ready");
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_write_resp(REG_CONTROL, 32'h1, 4'hE, OKAY);
+    reg_expect(REG_CONTROL, 32'h0);
+    if (in_ready !== 1'b0) fail("in_ready high before SCAN_ENABLE");
+    enable_scan();
+    reg_expect(REG_CONTROL, 32'h1);
+    reg_expect_mask(REG_STATUS, 32'h2, 32'h6);
+    if (in_ready !== 1'b1) fail("in_ready low with SCAN_ENABLE set and the engine idle");
+    disable_scan();
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_expect_mask(REG_STATUS, 32'h0, 32'h6);
+
+    note("registers: counters after reset");
+    reg_expect(REG_PACKETS, 0);
+    reg_expect(REG_MATCHES, 0);
+    reg_expect(REG_ERR_KEEP, 0);
+    reg_expect(REG_ERR_SOP, 0);
+    reg_expect(REG_ERR_EMPTY, 0);
+    reg_expect(REG_REJECTS, 0);
+
+    note("registers: staging register and strobes");
+    for (int w = 0; w < 8; w++) begin
+      words[w] = rand32(0);
+      reg_write(REG_STAGING + 16'(4 * w), words[w]);
+    end
+    for (int w = 0; w < 8; w++) reg_expect(REG_STAGING + 16'(4 * w), words[w]);
+    reg_write_resp(REG_STAGING + 16'hC, 32'hA1B2_C3D4, 4'b0101, OKAY);
+    words[3] = (words[3] & 32'hFF00_FF00) | 32'h00B2_00D4;
+    reg_expect(REG_STAGING + 16'hC, words[3]);
+    reg_write_resp(REG_STAGING + 16'h1C, 32'h5566_7788, 4'b1000, OKAY);
+    words[7] = (words[7] & 32'h00FF_FFFF) | 32'h5500_0000;
+    reg_expect(REG_STAGING + 16'h1C, words[7]);
+    for (int w = 0; w < 8; w++) staging_shadow[w] = words[w];
+
+    note("registers: READ_SELECT");
+    reg_write(REG_READ_SELECT, select_word(TARGET_E, 6, 5, 8'hA5));
+    reg_expect(REG_READ_SELECT, select_word(TARGET_E, 6, 5, 8'hA5));
+    reg_write_resp(REG_READ_SELECT, select_word(TARGET_B, 1, 2, 8'h3C), 4'b0001, OKAY);
+    reg_expect(REG_READ_SELECT, select_word(TARGET_B, 1, 5, 8'hA5));
+
+    note("registers: read-only and unmapped offsets");
+    reg_write_resp(REG_ID, 32'h0, 4'hF, SLVERR);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write_resp(REG_PARAMS, 32'h0, 4'hF, SLVERR);
+    reg_write_resp(REG_PACKETS, 32'h5, 4'hF, SLVERR);
+    reg_write_resp(REG_MATCHES, 32'h5, 4'hF, SLVERR);
+    reg_write_resp(REG_ERR_KEEP, 32'h5, 4'hF, SLVERR);
+    reg_write_resp(REG_REJECTS, 32'h5, 4'hF, SLVERR);
+    reg_expect(REG_PACKETS, 0);
+    reg_write_resp(REG_READ, 32'h5, 4'hF, SLVERR);
+    reg_write_resp(REG_READ + 16'h1C, 32'h5, 4'hF, SLVERR);
+    reg_write_resp(16'h0030, 32'h5, 4'hF, SLVERR);
+    reg_write_resp(16'h0060, 32'h5, 4'hF, SLVERR);
+    reg_write_resp(16'h8000, 32'h5, 4'hF, SLVERR);
+    foreach (words[n]) begin
+      logic [15:0] address;
+      address = (n == 0) ? 16'h0030 : (n == 1) ? 16'h003C : (n == 2) ? 16'h0060 : (n == 3) ? 16'h00A0 :
+                (n == 4) ? 16'h0100 : (n == 5) ? 16'h1000 : (n == 6) ? 16'h8084 : 16'hFFFC;
+      reg_read_resp(address, value, SLVERR);
+      if (value !== 32'h0) fail($sformatf("unmapped read %h returns %h", address, value));
+    end
+
+    note("registers: READn with READ_SELECT out of range");
+    reg_write(REG_READ_SELECT, select_word(3, 0, 0, 0));
+    reg_read_resp(REG_READ, value, SLVERR);
+    reg_read_resp(REG_READ + 16'h14, value, SLVERR);
+
+    note("registers: a write and a read at the same edge");
+    value = rand32(0);
+    fork
+      axi_write_full(REG_STAGING + 16'h8, value, 4'hF, 0, write_result);
+      begin
+        logic [31:0] read_value;
+        axi_read_full(REG_STAGING + 16'h8, read_result, read_value);
+        if (read_result.resp !== OKAY || read_value !== value)
+          fail($sformatf("read at the edge of a write returns %h (response %b), expected %h", read_value,
+                         read_result.resp, value));
+      end
+    join
+    if (write_result.resp !== OKAY) fail("write at the edge of a read failed");
+    staging_shadow[2] = value;
+
+    note("registers: address before data, data before address");
+    value = rand32(0);
+    axi_write_full(REG_STAGING + 16'h10, value, 4'hF, 3, write_result);
+    if (write_result.resp !== OKAY) fail("write with late data failed");
+    reg_expect(REG_STAGING + 16'h10, value);
+    staging_shadow[4] = value;
+    value = rand32(0);
+    axi_write_full(REG_STAGING + 16'h14, value, 4'hF, -3, write_result);
+    if (write_result.resp !== OKAY) fail("write with late address failed");
+    reg_expect(REG_STAGING + 16'h14, value);
+    staging_shadow[5] = value;
+
+    note("registers: CLEAR_TABLES and commands while it runs");
+    reg_write(REG_COMMAND, command_word(OP_CLEAR_TABLES, 5, 8'h77));
+    start = cycle;
+    reg_expect_mask(REG_STATUS, 32'h4, 32'h4);
+    stage({8{32'h0F0F_0F0F}});
+    reg_write_resp(REG_COMMAND, command_word(OP_WRITE_ENTRY, 3, 8'h41), 4'hF, SLVERR);
+    reg_write_resp(REG_COMMAND, command_word(OP_WRITE_E, 3, 0), 4'hF, SLVERR);
+    reg_write_resp(REG_COMMAND, command_word(OP_CLEAR_TABLES, 0, 0), 4'hF, SLVERR);
+    wait_clear_done(start);
+    for (int s = 0; s < 8; s++)
+      for (int v = 0; v < 256; v++) table_shadow[s][v] = '1;
+    tables_known = 1'b1;
+    expect_entry(3, 8'h41, 4, '1);
+    expect_entry(7, 8'h00, 0, '1);
+    expect_mask(TARGET_E, 3, '0);
+
+    note("registers: table entries and masks read back");
+    set = directed_set();
+    load_patterns(set, 0);
+    for (int lane = 0; lane < 8; lane++) expect_entry(0, "a", lane, table_shadow[0]["a"]);
+    expect_entry(1, "5", 3, table_shadow[1]["5"]);
+    expect_entry(5, "C", 7, table_shadow[5]["C"]);
+    expect_entry(2, 8'hFF, 2, table_shadow[2][8'hFF]);
+    expect_mask(TARGET_B, 0, boundary_shadow[0]);
+    expect_mask(TARGET_E, 0, report_shadow[0]);
+    expect_mask(TARGET_B, 6, boundary_shadow[6]);
+    expect_mask(TARGET_E, 6, report_shadow[6]);
+
+    note("registers: bits at and above PATTERN_BITS");
+    write_boundary(7, {8{32'hFFFF_FFFF}});
+    expect_mask(TARGET_B, 7, '1);
+    write_boundary(7, set.boundary[7]);
+    write_entry(7, 8'hC5, {32'h8000_0001, {6{32'h0}}, 32'hFFFF_FFFE});
+    expect_entry(7, 8'hC5, 6, {32'h8000_0001, {6{32'h0}}, 32'hFFFF_FFFE});
+    write_entry(7, 8'hC5, '1);
+
+    note("registers: COMMAND without all strobes");
+    stage({8{32'h1234_5678}});
+    reg_write_resp(REG_COMMAND, command_word(OP_WRITE_ENTRY, 0, "a"), 4'h7, SLVERR);
+    reg_write_resp(REG_COMMAND, command_word(OP_WRITE_E, 0, 0), 4'hE, SLVERR);
+    expect_entry(0, "a", 5, table_shadow[0]["a"]);
+    expect_mask(TARGET_E, 0, report_shadow[0]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: offsets, empty packets and enables that break the rules
+
+  task automatic test_packets();
+    PatternSet set;
+    set = directed_set();
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    sink_mode = SINK_RANDOM;
+    sink_percent = 80;
+    gap_percent = 30;
+    gap_max = 3;
+
+    note("packets: offsets across words");
+    packet_begin(300);
+    packet_put(0, "z");
+    packet_put(2, "abc");
+    packet_put(15, "abc");
+    packet_put(16, "z");
+    packet_put(17, "z");
+    packet_put(31, "abc");
+    packet_put(32, "z");
+    packet_put(68, "HeLLo");
+    packet_put(100, "hello");
+    packet_byte[149] = 8'hFF;
+    packet_byte[150] = 8'h00;
+    packet_put(200, "42x");
+    packet_put(250, "wxyz");
+    packet_put(260, "ab2");
+    packet_put(299, "abc");
+    packet_send(0);
+    for (int length = 1; length <= 33; length += 4) begin
+      packet_begin(length);
+      packet_put(length - 1, "z");
+      packet_send(0);
+    end
+    drain(4000);
+
+    note("packets: empty packets");
+    packet_begin(0);
+    packet_send(0);
+    packet_begin(32);
+    for (int o = 0; o < 32; o++) packet_enable[o] = 1'b0;
+    packet_send(0);
+    packet_begin(32);
+    packet_put(15, "abc");
+    for (int o = 16; o < 32; o++) packet_enable[o] = 1'b0;
+    packet_send(0);
+    packet_begin(0);
+    packet_send(0);
+    drain(4000);
+
+    note("packets: enables that are not a prefix");
+    packet_begin(40);
+    packet_put(1, "a");
+    packet_put(2, "c");
+    packet_enable[2] = 1'b0;
+    packet_put(3, "b");
+    for (int o = 4; o < 7; o++) packet_enable[o] = 1'b0;
+    packet_put(7, "c");
+    packet_put(21, "ab");
+    packet_put(22, "c");
+    packet_enable[22] = 1'b0;
+    packet_put(23, "c");
+    packet_put(39, "z");
+    packet_enable[39] = 1'b0;
+    packet_send(0);
+
+    note("packets: partial word without in_eop");
+    packet_begin(48);
+    packet_put(7, "ab");
+    for (int o = 8; o < 16; o++) packet_enable[o] = 1'b0;
+    packet_put(16, "c");
+    packet_put(47, "z");
+    packet_send(0);
+
+    note("packets: in_sop missing and in_sop late");
+    packet_begin(20);
+    packet_put(19, "abc");
+    packet_send(FLAG_NO_SOP);
+    packet_begin(45);
+    packet_put(44, "z");
+    packet_send(FLAG_LATE_SOP);
+    packet_begin(3);
+    packet_put(2, "abc");
+    packet_send(FLAG_NO_SOP);
+    drain(4000);
+
+    note("packets: random enables and lengths");
+    for (int n = 0; n < 40; n++) begin
+      int length;
+      length = rand_range(0, 0, 120);
+      packet_begin(length);
+      for (int k = 0; k < length / 12; k++) begin
+        Pattern p;
+        p = set.pattern[rand_range(0, 0, set.pattern.size() - 1)];
+        if (p.size() <= length) packet_put_pattern(rand_range(0, p.size() - 1, length - 1), p);
+      end
+      if (chance(0, 20)) for (int k = 0; k < 4; k++) if (length > 0) packet_enable[rand_range(0, 0, length - 1)] = 1'b0;
+      packet_send(chance(0, 10) ? FLAG_NO_SOP : 0);
+    end
+    drain(8000);
+
+    note("packets: counters");
+    expect_counters();
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-5: a match on the last valid lane of a partial beat
+
+  task automatic test_dr5();
+    PatternSet set;
+    set = directed_set();
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    sink_mode = SINK_HIGH;
+    gap_percent = 0;
+
+    note("dr5: 11-byte packet ending in CMD");
+    packet_begin(11);
+    packet_put(10, "CMD");
+    packet_send(0);
+    drain(2000);
+    if (last_end_record[15:0] !== 16'd1 || last_end_record[39:16] !== 24'd11)
+      fail($sformatf("11-byte packet ending in CMD gives end record %h", last_end_record));
+
+    note("dr5: partial beats ending in cmd, every length");
+    for (int length = 3; length <= 24; length++) begin
+      packet_begin(length);
+      packet_put(length - 1, length % 2 ? "cMd" : "CmD");
+      packet_send(0);
+      drain(2000);
+      if (last_end_record[15:0] !== 16'd1)
+        fail($sformatf("%0d-byte packet ending in cmd gives end record %h", length, last_end_record));
+    end
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-2: matches of the last beat of a packet, and a later slice's match
+
+  task automatic test_dr2();
+    PatternSet set;
+    set = directed_set();
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+
+    // Restart the beat numbers so that packet P ends on beat 10
+    note("dr2: core reset, masks reloaded");
+    core_reset(4);
+    load_masks(set);
+    enable_scan();
+    sink_mode = SINK_HIGH;
+    gap_percent = 0;
+
+    note("dr2: beat 10 ends P with slice-0 matches at lanes 2 and 6 and a slice-1 match at lane 7");
+    packet_begin(88);
+    packet_put(82, "kq");
+    packet_put(86, "jm");
+    packet_put(87, "uv");
+    packet_send(0);
+    packet_begin(24);
+    packet_put(15, "uv");
+    packet_send(0);
+    drain(2000);
+
+    note("dr2: the same beats with matches in the next beat and a stalled output");
+    sink_mode = SINK_BURSTY;
+    sink_stall_max = 30;
+    for (int n = 0; n < 6; n++) begin
+      packet_begin(88);
+      packet_put(82, "kq");
+      packet_put(86, "jm");
+      packet_put(87, "uv");
+      packet_send(0);
+      packet_begin(24);
+      if (n % 2) packet_put(2, "kq");
+      packet_put(15, "uv");
+      packet_put(23, "z");
+      packet_send(0);
+    end
+    drain(6000);
+    sink_mode = SINK_HIGH;
+    expect_counters();
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Latency without contention
+
+  task automatic test_latency();
+    PatternSet set;
+    set = new();
+    for (int s = 0; s < 8; s++) void'(set.add($sformatf("L%0d!", s), 0, s));
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    sink_mode = SINK_HIGH;
+    gap_percent = 0;
+    latency_on = 1'b1;
+    latency_max = -1;
+    latency_samples = 0;
+
+    note("latency: one-word packets, match on the last byte");
+    for (int length = 3; length <= 16; length++) begin
+      for (int s = 0; s < 8; s += (length % 2) ? 7 : 3) begin
+        packet_begin(length);
+        packet_put(length - 1, $sformatf("L%0d!", s));
+        packet_send(0);
+        drain(500);
+        wait_cycles(4);
+      end
+    end
+
+    note("latency: matches on the last byte of a middle word");
+    for (int s = 0; s < 8; s++) begin
+      packet_begin(48);
+      packet_put(15, $sformatf("L%0d!", s));
+      packet_put(31, $sformatf("L%0d!", 7 - s));
+      packet_put(47, $sformatf("L%0d!", s));
+      packet_send(0);
+      drain(500);
+      wait_cycles(4);
+    end
+    latency_on = 1'b0;
+
+    if (latency_samples == 0) begin
+      fail("no latency sample");
+    end else begin
+      note($sformatf("latency: %0d samples, worst %0d cycles", latency_samples, latency_max));
+      $display("FIGURE latency_cycles %0d", latency_max);
+      if (latency_max > 20) fail($sformatf("latency %0d cycles exceeds 20", latency_max));
+    end
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_workload();
+    PatternSet set;
+    longint target_bytes;
+    longint queued_bytes;
+    int packets;
+    int cycles;
+    real bytes_per_cycle;
+    real gbps;
+
+    set = new();
+    for (int s = 0; s < 8; s++) begin
+      for (int n = 0; n < 2; n++) begin
+        string text;
+        text = "";
+        for (int k = 0; k < 6 + n; k++) text = {text, $sformatf("\\x%02x", rand_range(0, 1, 254))};
+        void'(set.add(text, 0, s));
+      end
+    end
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(0, 255);
+    enable_scan();
+    sink_mode = SINK_HIGH;
+    gap_percent = 0;
+
+    target_bytes = 176_000;
+    if ($value$plusargs("bytes=%d", target_bytes)) note("workload: size from +bytes");
+    queued_bytes = 0;
+    packets = 0;
+    while (queued_bytes < target_bytes) begin
+      int length;
+      int plants;
+      length = 8 * rand_range(0, 8, 188);
+      packet_begin(length);
+      plants = length / 512;
+      if (rand_range(0, 0, 511) < length % 512) plants++;
+      for (int n = 0; n < plants; n++) begin
+        Pattern p;
+        p = set.pattern[rand_range(0, 0, set.pattern.size() - 1)];
+        packet_put_pattern(rand_range(0, p.size() - 1, length - 1), p);
+      end
+      packet_send(0);
+      queued_bytes += length;
+      packets++;
+    end
+    note($sformatf("workload: %0d packets, %0d bytes, %0d records queued", packets, queued_bytes, expected.size()));
+
+    measure_on = 1'b1;
+    measure_started = 1'b0;
+    measure_bytes = 0;
+    drain(2 * int'(target_bytes / 8) + 2000);
+    measure_on = 1'b0;
+
+    cycles = measure_last - measure_first + measure_last_beats;
+    if (!measure_started || cycles <= 0) begin
+      fail("workload: no words taken");
+      return;
+    end
+    bytes_per_cycle = real'(measure_bytes) / real'(cycles);
+    gbps = real'(measure_bytes) * 8.0 / (real'(cycles) * period_ns);
+    note($sformatf("workload: %0d payload bytes in %0d cycles, %0.4f bytes per cycle", measure_bytes, cycles,
+                   bytes_per_cycle));
+    $display("FIGURE payload_gbps %0.3f", gbps);
+    if (bytes_per_cycle < 8.0 * (1.0 - 1.0 / 5000.0))
+      fail($sformatf("workload: %0.4f bytes per cycle, the engine must take one beat per cycle", bytes_per_cycle));
+    expect_counters();
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-1: a burst of matches in one slice, with matches in others
+
+  function automatic PatternSet burst_set();
+    PatternSet set;
+    set = new();
+    void'(set.add("AA", 1, 0));
+    void'(set.add("AAAA", 1, 0));
+    void'(set.add("AAAAAAAA", 1, 0));
+    for (int n = 0; n < 40; n++) begin
+      string text;
+      text = "";
+      for (int k = 0; k < n % 6; k++) text = {text, "[a-c]"};
+      void'(set.add({text, "a"}, 1, 1));
+    end
+    void'(set.add("aaa", 0, 4));
+    void'(set.add("ab", 0, 7));
+    void'(set.add("xy", 0, 3));
+    void'(set.add("q", 0, 5));
+    void'(set.add("w[0-9]", 0, 2));
+    return set;
+  endfunction
+
+  task automatic test_dr1();
+    PatternSet set;
+    int rejects_before;
+    logic [31:0] value;
+    set = burst_set();
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    gap_percent = 0;
+    reg_read(REG_REJECTS, value);
+    rejects_before = value;
+
+    note("dr1: 64 bytes of 'a', up to 344 matches in a beat, output ready");
+    sink_mode = SINK_HIGH;
+    packet_begin(96);
+    for (int o = 4; o < 68; o++) packet_byte[o] = "a";
+    packet_put(69, "ab");
+    packet_put(80, "w7");
+    packet_put(95, "xy");
+    packet_send(0);
+    send_filler_packet(40);
+    drain(20000);
+    note($sformatf("dr1: %0d records so far", records_taken));
+
+    note("dr1: mixed-case burst with random output stalls");
+    sink_mode = SINK_RANDOM;
+    sink_percent = 50;
+    packet_begin(64);
+    for (int o = 0; o < 48; o++) packet_byte[o] = (o % 3) ? "a" : "A";
+    packet_put(49, "AB");
+    packet_put(63, "w0");
+    packet_send(0);
+    packet_begin(32);
+    packet_put(7, "w1");
+    packet_put(8, "q");
+    packet_put(31, "xy");
+    packet_send(0);
+    drain(20000);
+
+    note("dr1: burst under a 600-cycle output stall, then random stalls");
+    sink_mode = SINK_LOW;
+    packet_begin(40);
+    for (int o = 0; o < 40; o++) packet_byte[o] = (o % 9 == 8) ? "b" : "a";
+    packet_send(0);
+    for (int n = 0; n < 12; n++) begin
+      packet_begin(24);
+      packet_put(5 + n, "w5");
+      packet_send(0);
+    end
+    wait_cycles(600);
+    if (in_ready !== 1'b0) fail("in_ready still high after a 600-cycle stall in a match burst");
+    sink_mode = SINK_BURSTY;
+    sink_stall_max = 100;
+    drain(30000);
+    sink_mode = SINK_HIGH;
+
+    reg_read(REG_REJECTS, value);
+    note($sformatf("dr1: %0d records, REJECTS went from %0d to %0d", records_taken, rejects_before, value));
+    if (value == rejects_before) fail("REJECTS did not count after beats with many matches");
+    expect_counters();
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-4: back-to-back matching beats, and table access in a burst
+
+  task automatic test_dr4();
+    PatternSet set;
+    logic [255:0] content;
+    logic [255:0] spare;
+    set = burst_set();
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    gap_percent = 0;
+
+    note("dr4: every beat matches in two slices");
+    sink_mode = SINK_HIGH;
+    packet_begin(512);
+    for (int o = 0; o < 512; o++) packet_byte[o] = (o % 8 == 7) ? "q" : ((o % 2) ? "y" : "x");
+    packet_send(0);
+    note("dr4: one match in every beat");
+    packet_begin(512);
+    for (int o = 7; o < 512; o += 8) packet_byte[o] = "q";
+    packet_send(0);
+    drain(8000);
+
+    note("dr4: table and mask access in the middle of a burst");
+    sink_mode = SINK_RANDOM;
+    sink_percent = 70;
+    packet_begin(4096);
+    for (int o = 0; o < 4096; o++) packet_byte[o] = (o % 8 == 7) ? "q" : ((o % 2) ? "y" : "x");
+    packet_send(0);
+    wait_cycles(60);
+    expect_entry(3, "x", 2, table_shadow[3]["x"]);
+    spare = {rand32(0), rand32(0), rand32(0), rand32(0), rand32(0), rand32(0), rand32(0), rand32(0)};
+    write_entry(3, 8'h7E, spare);
+    expect_entry(3, 8'h7E, 5, spare);
+    expect_mask(TARGET_E, 5, report_shadow[5]);
+    write_report(6, '0);
+    write_entry(3, 8'h7E, '1);
+    expect_entry(3, 8'h7E, 1, '1);
+    if (expected.size() == 0) fail("dr4: the burst ended before the table accesses did");
+    else note($sformatf("dr4: table accesses done with %0d records still to come", expected.size()));
+    drain(20000);
+    sink_mode = SINK_HIGH;
+    expect_counters();
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-3: output stalls reach in_ready
+
+  task automatic test_dr3();
+    PatternSet set;
+    int words_before;
+    int accepted;
+    int stall_start;
+    int packet_start;
+    int held_beat;
+    int beats_taken;
+
+    set = new();
+    void'(set.add("needle", 0, 2));
+    void'(set.add("hay", 1, 6));
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    gap_percent = 0;
+
+    note("dr3: out_ready low for 1,200 cycles, 150 match-free 64-byte packets offered");
+    sink_mode = SINK_LOW;
+    for (int n = 0; n < 150; n++) send_filler_packet(64);
+    stall_start = cycle;
+    words_before = words_accepted;
+    wait_cycles(1200);
+    accepted = words_accepted - words_before;
+    note($sformatf("dr3: %0d words taken during the stall, the last at cycle %0d", accepted, last_accept_cycle));
+    if (in_ready !== 1'b0) fail("in_ready still high after 1,200 cycles of output stall");
+    if (accepted > 8 * 4 + 4) fail($sformatf("%0d words taken with 8 packets open", accepted));
+    if (last_accept_cycle - stall_start > 300) fail("in_ready fell only late in the stall");
+    sink_mode = SINK_HIGH;
+    drain(4000);
+
+    note("dr3: a held match stops a long packet 496 beats later");
+    sink_mode = SINK_LOW;
+    packet_begin(8800);
+    packet_put(10, "needle");
+    packet_put(2000, "HAY");
+    packet_put(8005, "needle");
+    packet_put(8245, "hay");
+    packet_put(8700, "needle");
+    packet_send(0);
+    for (int n = 0; n < 20; n++) send_filler_packet(64);
+    held_beat = 10 / 8;
+    words_before = words_accepted;
+    packet_start = cycle;
+    wait_cycles(1500);
+    beats_taken = 2 * (words_accepted - words_before);
+    note($sformatf("dr3: %0d beats taken behind the held match", beats_taken));
+    if (in_ready !== 1'b0) fail("in_ready still high behind a held match");
+    if (beats_taken > held_beat + 496 + 12) fail($sformatf("%0d beats taken behind a match at beat %0d", beats_taken, held_beat));
+
+    note("dr3: release, then hold the match near beat 1000 across the beat-number wrap");
+    sink_mode = SINK_HIGH;
+    while (expected.size() != 0 && !(expected[0].is_end == 0 && expected[0].field == 8005) && !scoreboard_broken)
+      @(negedge clk_core);
+    sink_mode = SINK_LOW;
+    words_before = words_accepted;
+    wait_cycles(1500);
+    note($sformatf("dr3: %0d words taken behind the match at offset 8005", words_accepted - words_before));
+    if (in_ready !== 1'b0) fail("in_ready still high behind the held match at offset 8005");
+    sink_mode = SINK_BURSTY;
+    sink_stall_max = 200;
+    drain(20000);
+    sink_mode = SINK_HIGH;
+    expect_counters();
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Changing patterns during traffic, with the safe procedure
+
+  task automatic test_update();
+    PatternSet set;
+    Pattern old_one;
+    Pattern old_two;
+    logic [255:0] report_one;
+    logic [255:0] report_two;
+    set = new();
+    void'(set.add("stay", 0, 0));
+    old_one = set.add("kqzv", 0, 1, 1);
+    void'(set.add_over("rjwp", 0, old_one, 2));
+    void'(set.add("also", 1, 3));
+    old_two = set.add("gh5", 1, 6, 1);
+    void'(set.add_over("mn7", 1, old_two, 2));
+    void'(set.add("[0-9]9x", 0, 6));
+    load_patterns(set, 2);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    update_clear_request = -1;
+    update_set_response = -1;
+    group_records[0] = 0;
+    group_records[1] = 0;
+    group_records[2] = 0;
+
+    note("update: traffic with old and new signatures");
+    sink_mode = SINK_RANDOM;
+    sink_percent = 85;
+    gap_percent = 10;
+    gap_max = 3;
+    traffic_set = set;
+    traffic_kind = 0;
+    traffic_run = 1'b1;
+    fork
+      traffic();
+      begin
+        wait_cycles(600);
+        note("update: clear the report bits of the two patterns");
+        report_one = report_shadow[1];
+        report_one[old_one.last_bit()] = 1'b0;
+        report_two = report_shadow[6];
+        report_two[old_two.last_bit()] = 1'b0;
+        stage(report_one);
+        update_clear_request = cycle;
+        reg_write(REG_COMMAND, command_word(OP_WRITE_E, 1, 0));
+        report_shadow[1] = report_one;
+        write_report(6, report_two);
+
+        note("update: rewrite the entries");
+        set.build(1);
+        for (int s = 0; s < 8; s++)
+          for (int v = 0; v < 256; v++)
+            if (set.entry[s][v] !== table_shadow[s][v]) write_entry(s, v, set.entry[s][v]);
+
+        note("update: set the report bits again");
+        write_report(1, set.report[1]);
+        write_report(6, set.report[6]);
+        update_set_response = cycle;
+        wait_cycles(1500);
+        traffic_run = 1'b0;
+      end
+    join
+    sink_mode = SINK_HIGH;
+    drain(8000);
+    note($sformatf("update: %0d records of unchanged patterns, %0d of old ones, %0d of new ones",
+                   group_records[0], group_records[1], group_records[2]));
+    if (group_records[1] == 0 || group_records[2] == 0) fail("update: old or new patterns never matched");
+    expect_counters();
+    disable_scan();
+    update_clear_request = -1;
+    update_set_response = -1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Access in the first clk_axi cycle after a core reset
+
+  // The AXI side sees the end of a core reset at clk_axi edge f. An access presented in the cycle
+  // after f is first seen at f + 1 and must be taken at f + 2. One waiting through the reset must
+  // be taken no later.
+  task automatic first_access_after_core_reset(bit late);
+    axi_result_t result;
+    logic [31:0] value;
+    int accept_edge;
+
+    wait_phase(late);
+    rst_core_n = 1'b0;
+    wait_cycles(5);
+    wait_phase(late);
+    rst_core_n = 1'b1;
+    axi_mid();
+    value = rand32(0);
+    accept_edge = axi_cycle + 2;
+    axi_write_full(REG_STAGING + 16'h14, value, 4'hF, 0, result);
+    if (result.aborted || result.resp !== OKAY)
+      fail($sformatf("write in the first cycle after a core reset: response %b", result.resp));
+    else if (result.aw_edge != accept_edge || result.w_edge != accept_edge)
+      fail($sformatf("write in the first cycle after a core reset taken at clk_axi edges f+%0d, f+%0d, expected f+2",
+                     result.aw_edge - accept_edge + 2, result.w_edge - accept_edge + 2));
+    if (last_write_resp == OKAY) staging_shadow[5] = value;
+    reg_expect(REG_STAGING + 16'h14, value);
+
+    wait_phase(!late);
+    rst_core_n = 1'b0;
+    wait_cycles(4);
+    wait_phase(late);
+    rst_core_n = 1'b1;
+    axi_mid();
+    accept_edge = axi_cycle + 2;
+    axi_read_full(REG_ID, result, value);
+    if (result.aborted || result.resp !== OKAY || value !== ID_VALUE)
+      fail($sformatf("read in the first cycle after a core reset: %h, response %b", value, result.resp));
+    else if (result.ar_edge != accept_edge)
+      fail($sformatf("read in the first cycle after a core reset taken at clk_axi edge f+%0d, expected f+2",
+                     result.ar_edge - accept_edge + 2));
+
+    wait_phase(late);
+    fork
+      axi_read_full(REG_CONTROL, result, value);
+      begin
+        rst_core_n = 1'b0;
+        wait_cycles(4 + late);
+        rst_core_n = 1'b1;
+        wait_cycles(2);
+      end
+    join
+    accept_edge = core_low_last_axi_edge + 3;
+    if (result.aborted) begin
+      fail("read waiting through a core reset abandoned");
+    end else if (result.resp === OKAY) begin
+      if (value !== 32'h0) fail($sformatf("read of CONTROL waiting through a core reset returns %h", value));
+      if (result.ar_edge > accept_edge)
+        fail($sformatf("read waiting through a core reset taken at clk_axi edge f+%0d, expected f+2 at the latest",
+                       result.ar_edge - accept_edge + 2));
+    end else if (result.ar_edge > core_low_last_axi_edge) begin
+      fail("read taken after a core reset ended got SLVERR");
+    end
+    wait_cycles(2);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-7: core reset alone in mid-traffic
+
+  function automatic PatternSet reset_set();
+    PatternSet set;
+    set = new();
+    void'(set.add("aa", 1, 0));
+    void'(set.add("needle", 0, 2));
+    void'(set.add("cmd", 1, 5));
+    void'(set.add("[0-9]x[0-9]", 0, 7));
+    return set;
+  endfunction
+
+  task automatic core_reset_in_traffic(PatternSet set, bit late, int low_cycles, int sink);
+    logic [255:0] content;
+    int words_before;
+
+    note($sformatf("dr7: core reset in mid-traffic, %0s phase, %0d cycles", late ? "late" : "early", low_cycles));
+    sink_mode = sink;
+    sink_percent = 60;
+    traffic_set = set;
+    traffic_kind = 2;
+    traffic_run = 1'b1;
+    fork
+      traffic();
+      begin
+        wait_cycles(300);
+        traffic_run = 1'b0;
+      end
+    join
+    // burst of matches in flight
+    packet_begin(64);
+    for (int o = 0; o < 64; o++) packet_byte[o] = "a";
+    packet_send(0);
+    wait_phase(late);
+    for (int waited = 0; waited < 2000 && !(have_word && current.serial == next_serial - 3); waited++)
+      @(negedge clk_core);
+    wait_phase(late);
+    core_reset(low_cycles);
+
+    note("dr7: payload offered after the reset is not taken");
+    sink_mode = SINK_HIGH;
+    for (int n = 0; n < 6; n++) make_mixed_packet(set, 120);
+    words_before = words_accepted;
+    wait_cycles(200);
+    if (words_accepted != words_before) fail("payload taken after a core reset before SCAN_ENABLE");
+
+    note("dr7: STATUS, CONTROL, counters, staging and masks after the reset");
+    reg_expect_mask(REG_STATUS, 32'h1, 32'h3);
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_expect(REG_PACKETS, 0);
+    reg_expect(REG_MATCHES, 0);
+    reg_expect(REG_ERR_KEEP, 0);
+    reg_expect(REG_REJECTS, 0);
+    reg_expect(REG_STAGING, 0);
+    reg_expect(REG_STAGING + 16'h1C, 0);
+    expect_mask(TARGET_B, 0, '0);
+    expect_mask(TARGET_E, 0, '0);
+    expect_mask(TARGET_E, 7, '0);
+    expect_entry(0, "A", 3, table_shadow[0]["A"]);
+    clear_status();
+    if (words_accepted != words_before) fail("payload taken after a core reset before SCAN_ENABLE");
+
+    note("dr7: masks reloaded, scanning again with the kept tables");
+    load_masks(set);
+    enable_scan();
+    drain(6000);
+    expect_counters();
+  endtask
+
+  task automatic test_dr7();
+    PatternSet set;
+    logic [255:0] content;
+    logic [255:0] marked;
+    set = reset_set();
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    gap_percent = 10;
+    gap_max = 2;
+
+    core_reset_in_traffic(set, 1'b0, 4, SINK_RANDOM);
+    core_reset_in_traffic(set, 1'b1, 5, SINK_LOW);
+    core_reset_in_traffic(set, 1'b0, 7, SINK_BURSTY);
+
+    note("core reset: access in the first clk_axi cycle after the reset");
+    first_access_after_core_reset(1'b0);
+    first_access_after_core_reset(1'b1);
+
+    note("core reset: during CLEAR_TABLES");
+    marked = {8{32'h5A5A_C3C3}};
+    write_entry(6, 8'h01, marked);
+    write_entry(6, 8'h80, marked);
+    write_entry(6, 8'hFE, marked);
+    reg_write(REG_COMMAND, command_word(OP_CLEAR_TABLES, 0, 0));
+    wait_cycles(40);
+    core_reset(4);
+    reg_expect_mask(REG_STATUS, 32'h1, 32'h5);
+    for (int n = 0; n < 3; n++) begin
+      int value;
+      value = (n == 0) ? 8'h01 : (n == 1) ? 8'h80 : 8'hFE;
+      read_select(TARGET_TABLE, n, 6, value, content);
+      if (content !== marked && content !== '1)
+        fail($sformatf("entry %02h after a reset during CLEAR_TABLES reads %h", value, content));
+    end
+    read_select(TARGET_TABLE, 2, 0, "a", content);
+    if (content !== table_shadow[0]["a"] && content !== '1)
+      fail($sformatf("entry 'a' of slice 0 after a reset during CLEAR_TABLES reads %h", content));
+    tables_known = 1'b0;
+    clear_status();
+
+    note("core reset: tables reloaded, scanning again");
+    load_patterns(set, 0);
+    enable_scan();
+    sink_mode = SINK_RANDOM;
+    sink_percent = 70;
+    for (int n = 0; n < 20; n++) make_mixed_packet(set, 150);
+    drain(6000);
+    sink_mode = SINK_HIGH;
+    expect_counters();
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-6: core reset during AXI transfers, at both clk_axi phases
+
+  task automatic test_dr6();
+    PatternSet set;
+    logic [255:0] entry_before;
+    logic [255:0] staged;
+    logic [255:0] content;
+    logic [31:0] value;
+    axi_result_t result;
+    int done_with_effect;
+    int done_after_reset;
+    int refused;
+    int read_okay;
+    int read_refused;
+    int taken;
+
+    set = reset_set();
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    done_with_effect = 0;
+    done_after_reset = 0;
+    refused = 0;
+
+    note("dr6: core reset against a table write, 0 to 11 core cycles after it, both clk_axi phases");
+    for (int offset = 0; offset < 24; offset++) begin
+      entry_before = table_shadow[2][8'hEE];
+      staged = '0;
+      staged[31:0] = rand32(0);
+      staged[255:224] = rand32(0);
+      stage(staged);
+      wait_phase(offset % 2);
+      fork
+        axi_write_full(REG_COMMAND, command_word(OP_WRITE_ENTRY, 2, 8'hEE), 4'hF, 0, result);
+        begin
+          wait_cycles(offset / 2);
+          rst_core_n = 1'b0;
+          wait_cycles(4 + offset % 3);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_cycles(3);
+      taken = result.aw_edge > result.w_edge ? result.aw_edge : result.w_edge;
+      read_select(TARGET_TABLE, offset % 8, 2, 8'hEE, content);
+      if (trace) $display("%8d  dr6 write %0d: response %b, taken at %0d, reset seen at %0d to %0d", cycle, offset,
+                          result.resp, taken, core_low_first_axi_edge, core_low_last_axi_edge);
+      if (result.aborted) begin
+        fail("dr6: write abandoned");
+      end else if (result.resp === SLVERR) begin
+        refused++;
+        if (taken > core_low_last_axi_edge) fail("dr6: write taken after the reset ended got SLVERR");
+        if (content !== entry_before) fail($sformatf("dr6: refused table write changed the entry to %h", content));
+      end else if (taken < core_low_first_axi_edge) begin
+        done_with_effect++;
+        if (content !== staged) fail($sformatf("dr6: table write with OKAY before the reset left %h", content));
+      end else begin
+        done_after_reset++;
+        if (taken == core_low_first_axi_edge) fail("dr6: write taken at the reset edge completed with OKAY");
+        if (content !== '0) fail($sformatf("dr6: table write after the reset left %h, expected the cleared staging", content));
+      end
+      table_shadow[2][8'hEE] = content;
+    end
+    note($sformatf("dr6: writes: %0d with OKAY before the reset, %0d with SLVERR, %0d taken after the reset",
+                   done_with_effect, refused, done_after_reset));
+    if (refused == 0) fail("dr6: no table write met the core reset before the core carried it out");
+
+    note("dr6: core reset against a register read");
+    read_okay = 0;
+    read_refused = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      wait_phase(offset % 2);
+      fork
+        axi_read_full(REG_ID, result, value);
+        begin
+          wait_cycles(offset / 2);
+          rst_core_n = 1'b0;
+          wait_cycles(4 + offset % 2);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_cycles(3);
+      if (result.aborted) fail("dr6: read abandoned");
+      else if (result.resp === OKAY) begin
+        read_okay++;
+        if (value !== ID_VALUE) fail($sformatf("dr6: read of ID with OKAY returns %h", value));
+        if (result.ar_edge >= core_low_first_axi_edge && result.ar_edge <= core_low_last_axi_edge)
+          fail("dr6: read taken at the reset edge completed with OKAY");
+      end else begin
+        read_refused++;
+        if (result.ar_edge > core_low_last_axi_edge) fail("dr6: read taken after the reset ended got SLVERR");
+      end
+    end
+    note($sformatf("dr6: reads: %0d OKAY, %0d SLVERR", read_okay, read_refused));
+
+    note("dr6: access in the first cycle after the reset ends");
+    first_access_after_core_reset(1'b1);
+    first_access_after_core_reset(1'b0);
+
+    note("dr6: scanning after the resets");
+    write_entry(2, 8'hEE, '1);
+    clear_status();
+    load_masks(set);
+    enable_scan();
+    sink_mode = SINK_RANDOM;
+    sink_percent = 70;
+    for (int n = 0; n < 16; n++) make_mixed_packet(set, 150);
+    drain(6000);
+    sink_mode = SINK_HIGH;
+    expect_counters();
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AXI reset alone in mid-traffic
+
+  task automatic test_axi_reset();
+    PatternSet set;
+    axi_result_t result;
+    axi_result_t read_result;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] read_value;
+    int reset_edge;
+    int release_edge;
+    int effect;
+    int no_effect;
+
+    set = reset_set();
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    clear_status();
+    sink_mode = SINK_RANDOM;
+    sink_percent = 80;
+    gap_percent = 10;
+    gap_max = 2;
+    traffic_set = set;
+    traffic_kind = 0;
+    traffic_run = 1'b1;
+    effect = 0;
+    no_effect = 0;
+
+    fork
+      traffic();
+      begin
+        note("axi reset: a write against the reset edge, traffic running");
+        for (int offset = 0; offset < 16; offset++) begin
+          previous = staging_shadow[3];
+          value = rand32(0);
+          wait_phase(1'b0);
+          fork
+            axi_write_full(REG_STAGING + 16'hC, value, 4'hF, offset % 4 == 3 ? 1 : 0, result);
+            begin
+              wait_cycles(offset);
+              rst_axi_n = 1'b0;
+              repeat (1 + offset % 2) axi_mid();
+              rst_axi_n = 1'b1;
+            end
+          join
+          reset_edge = axi_reset_first_edge;
+          axi_mid();
+          if (result.aw_edge >= 0 && result.aw_edge < reset_edge && result.w_edge >= 0 && result.w_edge < reset_edge) begin
+            effect++;
+            staging_shadow[3] = value;
+          end else begin
+            no_effect++;
+          end
+          reg_expect(REG_STAGING + 16'hC, staging_shadow[3]);
+          reg_expect_mask(REG_STATUS, 32'h3, 32'h3);
+          clear_status();
+        end
+        note($sformatf("axi reset: %0d writes took effect, %0d did not", effect, no_effect));
+        if (effect == 0 || no_effect == 0) fail("axi reset: the sweep missed one of the outcomes");
+
+        note("axi reset: a read against the reset edge");
+        for (int offset = 0; offset < 8; offset++) begin
+          fork
+            axi_read_full(REG_CONTROL, read_result, read_value);
+            begin
+              wait_cycles(offset);
+              axi_reset(1);
+            end
+          join
+          if (!read_result.aborted && (read_result.resp !== OKAY || read_value !== 32'h1))
+            fail($sformatf("axi reset: read completed with %h, response %b", read_value, read_result.resp));
+          axi_mid();
+          reg_expect(REG_CONTROL, 32'h1);
+        end
+
+        note("axi reset: write and read in the first clk_axi cycle after the reset");
+        for (int n = 0; n < 2; n++) begin
+          axi_mid();
+          rst_axi_n = 1'b0;
+          repeat (1 + n) axi_mid();
+          value = rand32(0);
+          rst_axi_n = 1'b1;
+          axi_mid();
+          release_edge = axi_cycle;
+          axi_write_full(REG_STAGING + 16'h18, value, 4'hF, 0, result);
+          if (result.aborted || result.resp !== OKAY) fail("write in the first cycle after an AXI reset failed");
+          if (result.aw_edge != release_edge + 2 || result.w_edge != release_edge + 2)
+            fail($sformatf("write in the first cycle after an AXI reset taken at edges r+%0d, r+%0d, expected r+2",
+                           result.aw_edge - release_edge, result.w_edge - release_edge));
+          staging_shadow[6] = value;
+          rst_axi_n = 1'b0;
+          repeat (1 + n) axi_mid();
+          rst_axi_n = 1'b1;
+          axi_mid();
+          release_edge = axi_cycle;
+          axi_read_full(REG_STAGING + 16'h18, result, read_value);
+          if (result.aborted || result.resp !== OKAY || read_value !== value)
+            fail($sformatf("read in the first cycle after an AXI reset returns %h, response %b", read_value, result.resp));
+          if (result.ar_edge != release_edge + 2)
+            fail($sformatf("read in the first cycle after an AXI reset taken at edge r+%0d, expected r+2",
+                           result.ar_edge - release_edge));
+        end
+        reg_expect(REG_CONTROL, 32'h1);
+        clear_status();
+        wait_cycles(200);
+        traffic_run = 1'b0;
+      end
+    join
+    sink_mode = SINK_HIGH;
+    drain(6000);
+    expect_counters();
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random patterns and traffic
+
+  function automatic PatternSet random_set(int count);
+    PatternSet set;
+    string letters;
+    set = new();
+    letters = "abcdefgh";
+    for (int n = 0; n < count; n++) begin
+      string text;
+      int length;
+      int pick_length;
+      int slice;
+      pick_length = rand_range(0, 0, 99);
+      length = pick_length < 3 ? 1 : pick_length < 15 ? 2 : pick_length < 45 ? 3 : pick_length < 85 ? rand_range(0, 4, 6) :
+               rand_range(0, 7, 12);
+      text = "";
+      for (int k = 0; k < length; k++) begin
+        int kind;
+        kind = rand_range(0, 0, 99);
+        if (kind < 70) text = {text, $sformatf("%c", letters[rand_range(0, 0, 7)])};
+        else if (kind < 80) text = {text, "[a-d]"};
+        else if (kind < 86) text = {text, "[^a-z]"};
+        else if (kind < 92) text = {text, "."};
+        else text = {text, $sformatf("%0d", rand_range(0, 0, 9))};
+      end
+      slice = rand_range(0, 0, 7);
+      while (set.free_bits(slice) < length) slice = (slice + 1) % 8;
+      void'(set.add(text, chance(0, 50), slice));
+    end
+    return set;
+  endfunction
+
+  task automatic test_random();
+    PatternSet set;
+    int packets;
+    logic [31:0] value;
+    set = random_set(rand_range(0, 16, 36));
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler_text("abcdefghABCDEFGH0123456789 .");
+    enable_scan();
+    packets = 100;
+    void'($value$plusargs("packets=%d", packets));
+
+    for (int n = 0; n < packets; n++) begin
+      int length;
+      int shape;
+      int flags;
+      if (n % 40 == 0) begin
+        sink_mode = chance(0, 30) ? SINK_HIGH : chance(0, 50) ? SINK_RANDOM : SINK_BURSTY;
+        sink_percent = rand_range(0, 20, 100);
+        sink_stall_max = rand_range(0, 10, 300);
+        gap_percent = rand_range(0, 0, 50);
+        gap_max = rand_range(0, 1, 8);
+        note($sformatf("random: packets %0d to %0d, sink mode %0d, %0d%% ready, gaps %0d%%", n, n + 39, sink_mode,
+                       sink_percent, gap_percent));
+      end
+      shape = rand_range(0, 0, 99);
+      length = shape < 3 ? 0 : shape < 25 ? rand_range(0, 1, 16) : shape < 75 ? rand_range(0, 17, 128) : rand_range(0, 129, 600);
+      packet_begin(length);
+      for (int k = 0; k < length / 32; k++) begin
+        Pattern p;
+        p = set.pattern[rand_range(0, 0, set.pattern.size() - 1)];
+        if (p.size() <= length) packet_put_pattern(rand_range(0, p.size() - 1, length - 1), p);
+      end
+      if (length > 0 && chance(0, 5))
+        for (int k = 0; k < 1 + length / 16; k++) packet_enable[rand_range(0, 0, length - 1)] = 1'b0;
+      flags = chance(0, 3) ? FLAG_NO_SOP : chance(0, 3) ? FLAG_LATE_SOP : 0;
+      packet_send(flags);
+      while (word_queue.size() > 64) @(negedge clk_core);
+    end
+    sink_mode = SINK_HIGH;
+    drain(20000);
+    note($sformatf("random: %0d patterns, %0d records", set.pattern.size(), records_taken));
+    expect_counters();
+    reg_read(REG_REJECTS, value);
+    note($sformatf("random: REJECTS %0d", value));
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  task automatic run_test(string name);
+    int start;
+    start = cycle;
+    test_name = name;
+    note($sformatf("start %s", name));
+    scoreboard_broken = 1'b0;
+    case (name)
+      "workload", "random":                 test_deadline = cycle + 60000;
+      "dr1_match_burst", "dr7_core_reset":  test_deadline = cycle + 40000;
+      default:                              test_deadline = cycle + 25000;
+    endcase
+    case (name)
+      "registers":          test_registers();
+      "packets":            test_packets();
+      "dr5_partial_beat":   test_dr5();
+      "dr2_progress_order": test_dr2();
+      "latency":            test_latency();
+      "workload":           test_workload();
+      "dr1_match_burst":    test_dr1();
+      "dr4_back_to_back":   test_dr4();
+      "dr3_output_stall":   test_dr3();
+      "table_update":       test_update();
+      "dr7_core_reset":     test_dr7();
+      "dr6_reset_access":   test_dr6();
+      "axi_reset":          test_axi_reset();
+      "random":             test_random();
+      default:              fail($sformatf("unknown test %s", name));
+    endcase
+    if (scoreboard_broken) fail($sformatf("%s: record stream wrong, later records not checked", name));
+    note($sformatf("end %s, %0d cycles, %0d errors", name, cycle - start, errors));
+  endtask
+
+  initial begin
+    string tests;
+    string names[$];
+    string part;
+    int seed;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    for (int i = 0; i < 4; i++) rng[i] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (i + 1);
+    void'($value$plusargs("cycles=%d", max_cycles));
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", tests)) tests = "registers";
+
+    part = "";
+    for (int i = 0; i < tests.len(); i++) begin
+      if (tests[i] == ",") begin
+        names.push_back(part);
+        part = "";
+      end else begin
+        part = {part, $sformatf("%c", tests[i])};
+      end
+    end
+    if (part.len() != 0) names.push_back(part);
+
+    power_on_reset();
+    begin
+      logic [31:0] params;
+      reg_read(REG_PARAMS, params);
+      pattern_bits = params[8:0];
+      if (params[31:16] !== 16'h0 || params[15:12] !== 4'h8 || params[11:9] !== 3'h0 || pattern_bits < 192 || pattern_bits > 256)
+        fail($sformatf("PARAMS reads %h", params));
+      else PatternSet::bits = pattern_bits;
+      mask_bits = '1;
+      for (int b = pattern_bits; b < 256; b++) mask_bits[b] = 1'b0;
+    end
+    note($sformatf("reset done, clk_core %0.3f ns, %0d pattern bits, seed %0d", period_ns, pattern_bits, seed));
+    foreach (names[n]) run_test(names[n]);
+    finish_run();
+  end
+
+endmodule
