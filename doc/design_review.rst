@@ -30,7 +30,7 @@ committed; its result is in the README's targets table.
      - The merge sends the smallest head once every slice whose queue is
        empty has reported progress past it. A slice's own head never waits
        for its own progress.
-     - ``+test=burst``
+     - ``+test=dr1_match_burst,dr4_back_to_back``
    * - DR-2
      - Beat 10 ends packet P with matches at lanes 2 and 6 in slice 0, and
        beat 11 has none. A progress report of "last beat whose matches are
@@ -39,7 +39,8 @@ committed; its result is in the README's targets table.
      - high
      - Progress is a position (beat and lane) that counts ``M``, the
        encoder and the path to the top, registered with the match output.
-     - ``+test=directed``, with the output-order assertions of every run
+     - ``+test=registers,packets,dr5_partial_beat,dr2_progress_order``,
+       with the output-order assertions of every run
    * - DR-3
      - ``out_ready`` is low for 1,000 cycles while match-free 64-byte
        packets arrive. No FIFO fills, so ``in_ready`` never falls, and 125
@@ -49,7 +50,7 @@ committed; its result is in the README's targets table.
      - An open-packet table of eight entries stops the broadcast when full,
        and the broadcast also stops when the newest beat is 496 beats ahead
        of the frontier.
-     - ``+test=stall``
+     - ``+test=dr3_output_stall``
    * - DR-4
      - Two consecutive beats match. Holding ``R`` needs lane 7's result,
        the report mask and an OR over 2,048 bits before the enables of
@@ -59,15 +60,15 @@ committed; its result is in the README's targets table.
      - ``R`` advances every cycle beside ``R_prev``. A beat whose matches
        find ``M`` busy is rejected by a register one cycle later, ``R`` is
        restored and the beat is read again from a two-entry replay buffer.
-     - ``+test=burst``, ``+test=update``, and placed timing of the slice
-       in ``runs/``
+     - ``+test=dr1_match_burst,dr4_back_to_back``, ``+test=table_update``,
+       and placed timing of the slice in ``runs/``
    * - DR-5
      - An 11-byte packet ends in "CMD" and "cmd" is a pattern. Lanes 3 to 7
        of the second beat are invalid and pass the state through, so they
        report the match five more times.
      - medium
      - Each match bit is gated by its lane-valid bit.
-     - ``+test=directed``
+     - ``+test=registers,packets,dr5_partial_beat,dr2_progress_order``
    * - DR-6
      - ``rst_core_n`` falls one core cycle before an AXI edge. A registered
        AXI ready completes a mask write that the reset then loses, while
@@ -77,14 +78,14 @@ committed; its result is in the README's targets table.
      - A response follows only after the core has acted. A transfer that
        meets a core reset completes with SLVERR. ``rst_core_n`` must stay
        low for at least two ``clk_axi`` cycles.
-     - ``+test=resets``
+     - ``+test=dr6_reset_access``
    * - DR-7
      - After a core reset alone, tables survive and masks are cleared, and
        ``in_ready`` rises at once. Every packet then passes with no match.
      - medium
      - Scanning stays off until software sets ``SCAN_ENABLE``, and the
        sticky ``STATUS.CORE_RESET`` records the reset.
-     - ``+test=resets``
+     - ``+test=dr7_core_reset``
    * - DR-8
      - With ``R`` beside lane 0, each bit returns about 190 um on the SRAM
        path, and the budget left out the 10% derate of the macro's
@@ -123,7 +124,8 @@ committed; its result is in the README's targets table.
      - high
      - The merge keeps a saturating count of beats since the start of the
        oldest open packet, advanced with the frontier.
-     - ``+test=stall`` (long packet across a beat-number wrap)
+     - ``+test=dr3_output_stall`` (matches at offsets 8,245 and 8,700 of an
+       8,800-byte packet, across a beat-number wrap)
    * - DR-13
      - With the output stalled, end records wait but are no slice's
        position. A stop rule measured over the slices alone lets eight
@@ -131,21 +133,23 @@ committed; its result is in the README's targets table.
        past an unsent end record.
      - medium
      - The frontier includes the oldest unsent end record.
-     - ``+test=stall``
+     - ``+test=dr3_output_stall``
    * - DR-14
      - ``M`` holds 2,048 bits in each slice, so a slice has about 4,300
        flops, and the plan's chains of 600 flops need more than the few
        scan ports it implies.
      - low
      - Eight chains in each slice and eight at the top: 72 scan ports.
-     - The floorplan check's chain lengths, in ``runs/``
+     - The floorplan check's chain lengths and the scan shift of every
+       chain (run record pnr-slice-01, own checks)
    * - DR-15
      - ``clk_axi`` is half ``clk_core``, so a core flop sees an AXI request
        level for two core cycles and would carry out a command twice.
      - medium
      - The core acts on a request only while its done level is low, and
        the AXI side raises a new request only while done is low.
-     - ``+test=registers``
+     - ``+test=registers,packets,dr5_partial_beat,dr2_progress_order``
+       (a write and a read at the same edge, commands back to back)
    * - DR-16
      - A table write that has reached its slice when a core reset arrives
        cannot be undone, because the tables survive the reset, so "SLVERR
@@ -155,7 +159,7 @@ committed; its result is in the README's targets table.
        OKAY. Any other completes with SLVERR, and the interface states that
        a ``WRITE_ENTRY`` among them may or may not have written its entry,
        so software writes it again.
-     - ``+test=resets``
+     - ``+test=dr6_reset_access``
 
 Noted without a fault
 ---------------------
