@@ -4,7 +4,7 @@ Design review
 The implementation plan of Tiznit-PME was reviewed before any design work by
 reviewers who had no part in it and had only the requirements and the plan.
 They worked concrete cases through it and reported only faults that they
-could show. Items DR-1 to DR-10 come from that review. Items DR-11 to DR-16
+could show. Items DR-1 to DR-10 come from that review. Items DR-11 to DR-17
 were found while the specification was written, against the same plan, and
 got the same treatment.
 
@@ -160,6 +160,17 @@ committed; its result is in the README's targets table.
        a ``WRITE_ENTRY`` among them may or may not have written its entry,
        so software writes it again.
      - ``+test=dr6_reset_access``
+   * - DR-17
+     - The plan's safe change of a pattern clears its report bits first. A
+       packet whose prefix of the pattern matched under the old entries
+       keeps that state in ``R`` through the change, so after ``E`` is set
+       again a last byte that matches the new entry reports a match that
+       neither the old nor the new pattern has.
+     - medium
+     - The interface states that a change is not fenced against packets in
+       flight, which packets are scanned with the new entries alone, and
+       that ``E`` is set again only after such a packet has come out.
+     - ``+test=table_update``
 
 Noted without a fault
 ---------------------
