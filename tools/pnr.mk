@@ -1,7 +1,7 @@
 # Place and route recipes
 
 .PHONY: floorplan-slice place-slice views-slice check-floorplan-slice check-floorplan-selftest \
-	picture-slice groute-slice signoff-early-slice
+	picture-slice groute-trial-slice cts-slice groute-slice route-slice final-slice gds-slice signoff-early-slice
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -16,7 +16,7 @@ SLICE_CORNERS := slow typical fast
 laypnr_run = mkdir -p $(SLICE_PNR_LOGS) && \
 	{ PNR_HOOKS=tools/pnr_hooks.tcl $(3) /usr/bin/time -v $(LAYPNR) -exit $(1) > $(2) 2>&1 \
 	  || { tail -n 30 $(2); echo "$(1) failed, see $(2)"; exit 1; }; } && \
-	grep -h 'floorplan:\|place:\|scan: chain\|timing:\|views:\|Elapsed\|Maximum resident' $(2) || true
+	grep -h 'floorplan:\|place:\|scan: chain\|timing:\|views:\|cts:\|groute:\|route:\|final:\|Elapsed\|Maximum resident' $(2) || true
 
 # Floorplan, macros, pins, taps, grid and scan flops
 SLICE_FLOORPLAN_INPUTS = $(SLICE_PNR)/synth.v $(SLICE_FLOW_COMMON) flow/common/scan.tcl \
@@ -30,17 +30,17 @@ floorplan-slice: synth-slice
 # Global placement, scan chains, repair and timing at the slow corner
 SLICE_PLACE_INPUTS = $(SLICE_PNR)/floorplan.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
 	flow/common/scan.tcl flow/common/checks.tcl flow/slice/place.tcl flow/slice/regions.tcl \
-	flow/slice/port_registers.tcl flow/slice/timing_report.tcl
+	flow/slice/port_registers.tcl flow/slice/anchors.tcl flow/slice/lanes.tcl flow/slice/crossings.tcl flow/slice/timing_report.tcl
 
 place-slice: floorplan-slice
 	$(call stage,$(SLICE_PNR)/place.stamp,$(SLICE_PLACE_INPUTS),$(PNR_VERSION),\
 	$(SLICE_PNR)/place.odb $(SLICE_PNR)/place.def $(SLICE_PNR)/place.v,\
 	$(call laypnr_run,flow/slice/place.tcl,$(SLICE_PNR_LOGS)/place.log))
 
-# Abstract and timing views, one session for each corner
-SLICE_VIEWS_INPUTS = $(SLICE_PNR)/place.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) flow/slice/views.tcl
+# Abstract and timing views of the routed slice, one session for each corner
+SLICE_VIEWS_INPUTS = $(SLICE_PNR)/final.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) flow/slice/views.tcl
 
-views-slice: place-slice
+views-slice: final-slice
 	$(call stage,$(SLICE_PNR)/views.stamp,$(SLICE_VIEWS_INPUTS),$(PNR_VERSION) $(SLICE_CORNERS),\
 	$(SLICE_PNR)/views/pme_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_PNR)/views/pme_slice_$(corner).lib),\
 	$(foreach corner,$(SLICE_CORNERS),\
@@ -77,16 +77,73 @@ picture-slice: place-slice
 	mkdir -p doc/images && flow/slice/picture.sh $(SLICE_PNR)/place.def doc/images/pme_slice_placed.png)
 
 # Global route trial of the placed slice and its congestion map
-SLICE_GROUTE_INPUTS = $(SLICE_PNR)/place.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
+SLICE_GROUTE_TRIAL_INPUTS = $(SLICE_PNR)/place.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
 	flow/slice/groute.tcl flow/slice/timing_report.tcl flow/slice/congestion_map.py
 
-groute-slice: place-slice
-	$(call stage,$(SLICE_PNR)/groute.stamp,$(SLICE_GROUTE_INPUTS),$(PNR_VERSION),\
-	$(SLICE_PNR)/groute.odb doc/images/pme_slice_congestion.png,\
-	$(call laypnr_run,flow/slice/groute.tcl,$(SLICE_PNR_LOGS)/groute.log) && \
-	grep -h 'GRT-9038\|GRT-9012\|GRT-0018' $(SLICE_PNR_LOGS)/groute.log | tail -n 3 && \
-	python3 flow/slice/congestion_map.py $(SLICE_PNR)/reports/groute_congestion.rpt \
+groute-trial-slice: place-slice
+	$(call stage,$(SLICE_PNR)/groute_trial.stamp,$(SLICE_GROUTE_TRIAL_INPUTS),$(PNR_VERSION),\
+	$(SLICE_PNR)/groute_trial.odb doc/images/pme_slice_congestion.png,\
+	$(call laypnr_run,flow/slice/groute.tcl,$(SLICE_PNR_LOGS)/groute_trial.log,SLICE_GROUTE_FROM=place) && \
+	grep -h 'GRT-9038\|GRT-9012\|GRT-0018' $(SLICE_PNR_LOGS)/groute_trial.log | tail -n 3 && \
+	python3 flow/slice/congestion_map.py $(SLICE_PNR)/reports/groute_trial_congestion.rpt \
 	  $(SLICE_PNR)/reports/floorplan.txt doc/images/pme_slice_congestion.png)
+
+# Clock tree, with the macros' clock pins on the register tree, and repair at both corners
+SLICE_CTS_INPUTS = $(SLICE_PNR)/place.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
+	flow/common/checks.tcl flow/slice/cts.tcl flow/slice/timing_report.tcl
+
+cts-slice: place-slice
+	$(call stage,$(SLICE_PNR)/cts.stamp,$(SLICE_CTS_INPUTS),$(PNR_VERSION),\
+	$(SLICE_PNR)/cts.odb $(SLICE_PNR)/cts.def,\
+	$(call laypnr_run,flow/slice/cts.tcl,$(SLICE_PNR_LOGS)/cts.log))
+
+# Global route behind the tree, repaired on the routes
+SLICE_GROUTE_INPUTS = $(SLICE_PNR)/cts.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
+	flow/slice/groute.tcl flow/slice/timing_report.tcl
+
+groute-slice: cts-slice
+	$(call stage,$(SLICE_PNR)/groute.stamp,$(SLICE_GROUTE_INPUTS),$(PNR_VERSION),\
+	$(SLICE_PNR)/groute.odb $(SLICE_PNR)/groute.def $(SLICE_PNR)/groute.guide,\
+	$(call laypnr_run,flow/slice/groute.tcl,$(SLICE_PNR_LOGS)/groute.log) && \
+	grep -h 'GRT-9038\|GRT-0018' $(SLICE_PNR_LOGS)/groute.log | tail -n 2)
+
+# Detailed route on M2 to M6 with antenna repair
+SLICE_ROUTE_INPUTS = $(SLICE_PNR)/groute.odb $(SLICE_PNR)/groute.guide sdc/pme_slice.func.sdc \
+	$(SLICE_FLOW_COMMON) flow/common/checks.tcl flow/slice/route.tcl
+SLICE_FINAL := $(SLICE_PNR)/final
+
+route-slice: groute-slice
+	$(call stage,$(SLICE_PNR)/route.stamp,$(SLICE_ROUTE_INPUTS),$(PNR_VERSION),$(SLICE_PNR)/route.odb,\
+	$(call laypnr_run,flow/slice/route.tcl,$(SLICE_PNR_LOGS)/route.log))
+
+# Fill, final DEF and netlist, extraction and timing at both corners
+SLICE_FINAL_INPUTS = $(SLICE_PNR)/route.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
+	flow/common/checks.tcl flow/slice/final.tcl flow/slice/timing_report.tcl
+
+final-slice: route-slice
+	$(call stage,$(SLICE_PNR)/final.stamp,$(SLICE_FINAL_INPUTS),$(PNR_VERSION),\
+	$(SLICE_PNR)/final.odb $(SLICE_FINAL)/pme_slice.def $(SLICE_FINAL)/pme_slice.v,\
+	$(call laypnr_run,flow/slice/final.tcl,$(SLICE_PNR_LOGS)/final.log))
+
+# GDS of the routed slice with the kit's cell layouts, merged by KLayout
+gds-slice: final-slice
+	$(call stage,$(SLICE_PNR)/gds.stamp,$(SLICE_FINAL)/pme_slice.def flow/slice/gds.sh,,\
+	$(SLICE_FINAL)/pme_slice.gds,\
+	flow/slice/gds.sh $(SLICE_FINAL)/pme_slice.def $(SLICE_FINAL)/pme_slice.gds pme_slice \
+	  > $(SLICE_PNR_LOGS)/gds.log 2>&1 || { tail -n 20 $(SLICE_PNR_LOGS)/gds.log; exit 1; }; tail -n 1 $(SLICE_PNR_LOGS)/gds.log)
+
+# Hand-off of the slice to the top: layout, abstract, timing views, netlist, parasitics, constraints
+SLICE_HANDOFF := $(SLICE_PNR)/handoff
+SLICE_HANDOFF_FILES = $(SLICE_FINAL)/pme_slice.gds $(SLICE_FINAL)/pme_slice.def $(SLICE_FINAL)/pme_slice.v \
+	$(SLICE_FINAL)/pme_slice.spef $(SLICE_PNR)/views/pme_slice.lef \
+	$(foreach corner,$(SLICE_CORNERS),$(SLICE_PNR)/views/pme_slice_$(corner).lib) \
+	sdc/pme_slice.func.sdc sdc/pme_slice.shift.sdc
+
+.PHONY: handoff-slice
+handoff-slice: gds-slice views-slice
+	$(call stage,$(SLICE_HANDOFF)/stamp,$(SLICE_HANDOFF_FILES),,$(addprefix $(SLICE_HANDOFF)/,$(notdir $(SLICE_HANDOFF_FILES))),\
+	mkdir -p $(SLICE_HANDOFF) && cp $(SLICE_HANDOFF_FILES) $(SLICE_HANDOFF)/ && \
+	echo "handoff: $(words $(SLICE_HANDOFF_FILES)) files in $(SLICE_HANDOFF)")
 
 # Constraints and taps of the placed slice, ahead of routing
 signoff-early-slice: place-slice
@@ -96,7 +153,8 @@ signoff-early-slice: place-slice
 # This section belongs to the top level's layout. The slices are read as the placed abstract
 # and the slow view that views-slice leaves in build/pme_slice/views/.
 
-.PHONY: floorplan-top place-top check-floorplan-top picture-top signoff-early-top
+.PHONY: floorplan-top place-top check-floorplan-top picture-top signoff-early-top cts-top route-top final-top \
+	gds-top handoff-top picture-routed-top
 
 TOP_PNR_DIR := build/pme_top
 TOP_PNR_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -107,14 +165,16 @@ TOP_PNR_SDC := sdc/pme_top.func.sdc
 TOP_PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
 TOP_PNR_PICTURE ?= doc/images/pme_top_placed.png
 
-top_pnr_env = PLATFORM_DIR=$(TOP_PNR_PLATFORM) TOP_OUT=$(TOP_PNR_DIR) TOP_NETLIST=$(TOP_PNR_NETLIST) \
-	SLICE_LEF=$(TOP_PNR_SLICE_LEF) SLICE_LIB=$(TOP_PNR_SLICE_LIB) TOP_SDC=$(TOP_PNR_SDC)
+TOP_PNR_HOOKS := tools/pnr_top_hooks.tcl
 
-# $(call top_pnr_run,SCRIPT,LOG) runs one layout session and shows the log's end when it fails
+top_pnr_env = PLATFORM_DIR=$(TOP_PNR_PLATFORM) TOP_OUT=$(TOP_PNR_DIR) TOP_NETLIST=$(TOP_PNR_NETLIST) \
+	SLICE_LEF=$(TOP_PNR_SLICE_LEF) SLICE_LIB=$(TOP_PNR_SLICE_LIB) TOP_SDC=$(TOP_PNR_SDC) PNR_HOOKS=$(TOP_PNR_HOOKS)
+
+# $(call top_pnr_run,SCRIPT,LOG[,ENVIRONMENT]) runs one layout session and shows the log's end when it fails
 top_pnr_run = mkdir -p $(TOP_PNR_DIR)/logs && \
-	{ $(top_pnr_env) /usr/bin/time -v laypnr -exit $(1) > $(TOP_PNR_DIR)/logs/$(2) 2>&1 \
+	{ $(top_pnr_env) $(3) /usr/bin/time -v laypnr -exit $(1) > $(TOP_PNR_DIR)/logs/$(2) 2>&1 \
 	  || { tail -n 30 $(TOP_PNR_DIR)/logs/$(2); echo "$(1) failed, see $(TOP_PNR_DIR)/logs/$(2)"; exit 1; }; } && \
-	grep -h '^time:\|^scan:\|^decap:\|Elapsed\|Maximum resident' $(TOP_PNR_DIR)/logs/$(2) || true
+	grep -h '^time:\|^scan:\|^decap:\|^balance:\|^clock:\|^route:\|Elapsed\|Maximum resident' $(TOP_PNR_DIR)/logs/$(2) || true
 
 top_pnr_views = $(foreach file,$(TOP_PNR_SLICE_LEF) $(TOP_PNR_SLICE_LIB),\
 	$(if $(wildcard $(file)),,$(error $(file) is missing: run views-slice first)))
@@ -132,7 +192,7 @@ floorplan-top: synth-top
 	$(TOP_FLOORPLAN_OUTPUTS),$(call top_pnr_run,flow/top/floorplan.tcl,floorplan.log))
 
 # Placement, scan chains, repair and timing at the slow corner
-TOP_PLACE_INPUTS = $(TOP_FLOORPLAN_OUTPUTS) $(TOP_PNR_SLICE_LIB) $(TOP_PNR_SDC) \
+TOP_PLACE_INPUTS = $(TOP_FLOORPLAN_OUTPUTS) $(TOP_PNR_SLICE_LIB) $(TOP_PNR_SDC) $(TOP_PNR_HOOKS) \
 	flow/top/setup.tcl flow/top/place.tcl flow/top/scan.tcl flow/top/broadcast.tcl flow/top/timing.tcl
 TOP_PLACE_OUTPUTS = $(TOP_PNR_DIR)/place.odb $(TOP_PNR_DIR)/place.def $(TOP_PNR_DIR)/place.v \
 	$(TOP_PNR_DIR)/reports/place_summary.rpt $(TOP_PNR_DIR)/reports/place_slices.rpt
@@ -140,6 +200,63 @@ TOP_PLACE_OUTPUTS = $(TOP_PNR_DIR)/place.odb $(TOP_PNR_DIR)/place.def $(TOP_PNR_
 place-top: floorplan-top
 	$(call stage,$(TOP_PNR_DIR)/place.stamp,$(TOP_PLACE_INPUTS),$(TOP_PNR_VERSION) $(TOP_PNR_PLATFORM),\
 	$(TOP_PLACE_OUTPUTS),$(call top_pnr_run,flow/top/place.tcl,place.log))
+
+# Clock trees, balance of the two clocks, setup and hold repair at the slow and fast corners
+TOP_PNR_CORNERS := slow fast
+TOP_PNR_SLICE_LIBS = $(foreach corner,$(TOP_PNR_CORNERS),$(subst _slow.lib,_$(corner).lib,$(TOP_PNR_SLICE_LIB)))
+TOP_CTS_INPUTS = $(TOP_PNR_DIR)/place.odb $(TOP_PNR_SLICE_LIBS) $(TOP_PNR_SDC) $(TOP_PNR_HOOKS) \
+	flow/top/setup.tcl flow/top/cts.tcl flow/top/scan.tcl flow/top/clock_balance.tcl \
+	flow/top/clock_report.tcl flow/top/stage_report.tcl
+TOP_CTS_OUTPUTS = $(TOP_PNR_DIR)/cts.odb $(TOP_PNR_DIR)/cts.def $(TOP_PNR_DIR)/reports/cts_summary.rpt \
+	$(TOP_PNR_DIR)/reports/cts_clocks.rpt
+
+cts-top: place-top
+	$(call stage,$(TOP_PNR_DIR)/cts.stamp,$(TOP_CTS_INPUTS),$(TOP_PNR_VERSION) $(TOP_PNR_PLATFORM) $(TOP_PNR_CORNERS),\
+	$(TOP_CTS_OUTPUTS),$(call top_pnr_run,flow/top/cts.tcl,cts.log,TOP_CORNERS='$(TOP_PNR_CORNERS)'))
+
+# Global route, repair on the global routes, detailed route
+TOP_ROUTE_INPUTS = $(TOP_PNR_DIR)/cts.odb $(TOP_PNR_SLICE_LIBS) $(TOP_PNR_SDC) $(TOP_PNR_HOOKS) \
+	flow/top/setup.tcl flow/top/route.tcl flow/top/scan.tcl flow/top/clock_report.tcl flow/top/stage_report.tcl
+TOP_ROUTE_OUTPUTS = $(TOP_PNR_DIR)/route.odb $(TOP_PNR_DIR)/route.def $(TOP_PNR_DIR)/reports/groute_summary.rpt
+
+route-top: cts-top
+	$(call stage,$(TOP_PNR_DIR)/route.stamp,$(TOP_ROUTE_INPUTS),$(TOP_PNR_VERSION) $(TOP_PNR_PLATFORM) $(TOP_PNR_CORNERS),\
+	$(TOP_ROUTE_OUTPUTS),$(call top_pnr_run,flow/top/route.tcl,route.log,TOP_CORNERS='$(TOP_PNR_CORNERS)'))
+
+# Northeast decoupling, fill, the final layout, extraction and timing at both corners
+TOP_FINAL_INPUTS = $(TOP_PNR_DIR)/route.odb $(TOP_PNR_SLICE_LIBS) $(TOP_PNR_SDC) $(TOP_PNR_HOOKS) \
+	flow/top/setup.tcl flow/top/final.tcl flow/top/decap.tcl flow/top/clock_report.tcl flow/top/stage_report.tcl
+TOP_FINAL_OUTPUTS = $(TOP_PNR_DIR)/final/pme_top.odb $(TOP_PNR_DIR)/final/pme_top.def $(TOP_PNR_DIR)/final/pme_top.v \
+	$(TOP_PNR_DIR)/final/pme_top.spef $(TOP_PNR_DIR)/reports/final_summary.rpt $(TOP_PNR_DIR)/reports/final_clocks.rpt
+
+final-top: route-top
+	$(call stage,$(TOP_PNR_DIR)/final.stamp,$(TOP_FINAL_INPUTS),$(TOP_PNR_VERSION) $(TOP_PNR_PLATFORM) $(TOP_PNR_CORNERS),\
+	$(TOP_FINAL_OUTPUTS),$(call top_pnr_run,flow/top/final.tcl,final.log,TOP_CORNERS='$(TOP_PNR_CORNERS)'))
+
+# GDS of the final layout, merged with the kit's cells and the routed slice
+TOP_PNR_SLICE_GDS ?= build/pme_slice/final/pme_slice.gds
+TOP_GDS_LEFS = $(TOP_PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PNR_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(TOP_PNR_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(TOP_PNR_SLICE_LEF))
+TOP_GDS_CELLS = $(TOP_PNR_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_PNR_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(TOP_PNR_SLICE_GDS)
+TOP_GDS_INPUTS = $(TOP_PNR_DIR)/final/pme_top.def $(TOP_PNR_SLICE_LEF) $(TOP_PNR_SLICE_GDS) flow/top/gds.py
+
+gds-top: final-top
+	$(if $(wildcard $(TOP_PNR_SLICE_GDS)),,$(error $(TOP_PNR_SLICE_GDS) is missing: the slice is not routed yet))
+	$(call stage,$(TOP_PNR_DIR)/gds.stamp,$(TOP_GDS_INPUTS),$(TOP_GDS_LEFS) $(TOP_GDS_CELLS),$(TOP_PNR_DIR)/final/pme_top.gds,\
+	klayout -zz -r flow/top/gds.py -rd tech=$(TOP_PNR_PLATFORM)/KLayout/asap7.lyt -rd design=pme_top \
+	  -rd def_file=$(TOP_PNR_DIR)/final/pme_top.def -rd lefs='$(TOP_GDS_LEFS)' -rd gds_files='$(TOP_GDS_CELLS)' \
+	  -rd allow_empty='fakeram_.*' -rd out_file=$(TOP_PNR_DIR)/final/pme_top.gds > $(TOP_PNR_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_PNR_DIR)/logs/gds.log; exit 1; }; grep '^gds:' $(TOP_PNR_DIR)/logs/gds.log)
+
+# Hand-off views of the top: GDS, netlist, parasitics and constraints
+TOP_HANDOFF_FILES = $(TOP_PNR_DIR)/final/pme_top.gds $(TOP_PNR_DIR)/final/pme_top.v $(TOP_PNR_DIR)/final/pme_top.spef \
+	$(TOP_PNR_DIR)/final/pme_top.def sdc/pme_top.func.sdc sdc/pme_top.shift.sdc
+
+handoff-top: gds-top
+	$(call stage,$(TOP_PNR_DIR)/handoff.stamp,$(TOP_HANDOFF_FILES),,\
+	$(addprefix $(TOP_PNR_DIR)/handoff/,$(notdir $(TOP_HANDOFF_FILES))),\
+	mkdir -p $(TOP_PNR_DIR)/handoff && cp $(TOP_HANDOFF_FILES) $(TOP_PNR_DIR)/handoff/ && ls -l $(TOP_PNR_DIR)/handoff)
 
 # Floorplan, keep-out, pins and scan chains of both saved stages
 TOP_CHECK_INPUTS = $(TOP_PNR_DIR)/floorplan.def $(TOP_PNR_DIR)/place.def $(TOP_PNR_SLICE_LEF) \
@@ -160,6 +277,16 @@ picture-top: place-top
 	SLICE_LEF=$(TOP_PNR_SLICE_LEF) PICTURE_DEF=$(TOP_PNR_DIR)/place.def PICTURE_PNG=$(CURDIR)/$(TOP_PNR_PICTURE) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/top/picture.tcl > $(TOP_PNR_DIR)/logs/picture.log 2>&1 \
 	&& test -s $(TOP_PNR_PICTURE))
+
+# Picture of the routed top, drawn from the DEF by KLayout, which shows the signal wires alone
+TOP_PNR_ROUTED_PICTURE ?= doc/images/pme_top_routed.png
+
+picture-routed-top: final-top
+	$(call stage,$(TOP_PNR_DIR)/picture_routed.stamp,$(TOP_PNR_DIR)/final/pme_top.def flow/top/picture_routed.py $(TOP_PNR_SLICE_LEF),\
+	$(TOP_GDS_LEFS),$(TOP_PNR_ROUTED_PICTURE),mkdir -p $(dir $(TOP_PNR_ROUTED_PICTURE)) && \
+	klayout -zz -r flow/top/picture_routed.py -rd tech=$(TOP_PNR_PLATFORM)/KLayout/asap7.lyt \
+	  -rd def_file=$(TOP_PNR_DIR)/final/pme_top.def -rd lefs='$(TOP_GDS_LEFS)' -rd out_file=$(TOP_PNR_ROUTED_PICTURE) \
+	  > $(TOP_PNR_DIR)/logs/picture_routed.log 2>&1 && test -s $(TOP_PNR_ROUTED_PICTURE))
 
 # Constraints and taps of the placed top, ahead of routing
 signoff-early-top: place-top

@@ -1,0 +1,21 @@
+# Layout tool hooks of the top level
+
+# Keep long nets on M4 to M7
+proc hook_top_upper_layers {nets} {
+  set_net_routing -layers M4-M7 [get_nets $nets]
+}
+
+# Price area low in the repair: the top's cells take under 1% of the die, and the repair
+# otherwise strings small buffers along the 600 to 850 um nets to the slices
+proc hook_top_before_repair {} {
+  set_opt_config -area_per_period 20
+}
+
+# Repair timing on extracted wires after detailed routing, routing and extracting each round
+proc hook_top_routed_repair {rules} {
+  set start [clock milliseconds]
+  tool_hook before_repair
+  repair_routed_timing -rounds 2 -more_rounds -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+    -route_args {-droute_time_limit 900}
+  puts [format "time: %-22s %6.1f s" "routed repair" [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
