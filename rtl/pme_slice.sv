@@ -43,6 +43,17 @@ module pme_slice #(
     logic [2:0]           cfg_lane_q;
     logic [2:0]           cfg_word_q;
     logic [255:0]         cfg_wdata_q;
+    logic                 cfg_take;
+    logic [2:0]           cfg_op_in;
+    logic [7:0]           cfg_index_in;
+    logic [2:0]           cfg_lane_in;
+    logic [2:0]           cfg_word_in;
+    logic [255:0]         cfg_wdata_in;
+    logic [2:0]           cfg_op_held;
+    logic [7:0]           cfg_index_held;
+    logic [2:0]           cfg_lane_held;
+    logic [2:0]           cfg_word_held;
+    logic [255:0]         cfg_wdata_held;
     logic                 cfg_clk;
 
     logic                 head_valid;
@@ -59,9 +70,10 @@ module pme_slice #(
     logic [7:0][P-1:0]    table_bits;
 
     logic                 slot_valid;
-    logic [7:0]           slot_lanes;
-    logic                 slot_first;
     logic [9:0]           slot_number;
+    logic                 sample_valid;
+    logic [7:0]           sample_lanes;
+    logic                 sample_first;
     logic [P-2:0]         boundary_mask;
     logic [P-1:0]         report_mask;
     logic [7:0][P-1:0]    match_vector;
@@ -108,21 +120,39 @@ module pme_slice #(
         beat_q <= {beat_number, beat_first, beat_lanes, beat_data};
     end
 
-    // Hold the request fields until the next request
+    // Capture the request fields at the pins on every cycle
+    always_ff @(posedge clk_core) begin
+        cfg_take <= cfg_valid;
+        cfg_op_in <= cfg_op;
+        cfg_index_in <= cfg_index;
+        cfg_lane_in <= cfg_lane;
+        cfg_word_in <= cfg_word;
+        cfg_wdata_in <= cfg_wdata;
+    end
+
+    // Hold the fields of the last request. The pin's request only selects
+    // through a register, because a clock gate or an enable on 262 registers
+    // cannot be reached from a pin within its share of the cycle.
     pme_clock_gate u_cfg_gate (
         .clk         (clk_core),
-        .enable      (cfg_valid),
+        .enable      (cfg_take),
         .test_enable (scan_en),
         .gated_clk   (cfg_clk)
     );
 
     always_ff @(posedge cfg_clk) begin
-        cfg_op_q <= cfg_op;
-        cfg_index_q <= cfg_index;
-        cfg_lane_q <= cfg_lane;
-        cfg_word_q <= cfg_word;
-        cfg_wdata_q <= cfg_wdata;
+        cfg_op_held <= cfg_op_in;
+        cfg_index_held <= cfg_index_in;
+        cfg_lane_held <= cfg_lane_in;
+        cfg_word_held <= cfg_word_in;
+        cfg_wdata_held <= cfg_wdata_in;
     end
+
+    assign cfg_op_q = cfg_take ? cfg_op_in : cfg_op_held;
+    assign cfg_index_q = cfg_take ? cfg_index_in : cfg_index_held;
+    assign cfg_lane_q = cfg_take ? cfg_lane_in : cfg_lane_held;
+    assign cfg_word_q = cfg_take ? cfg_word_in : cfg_word_held;
+    assign cfg_wdata_q = cfg_take ? cfg_wdata_in : cfg_wdata_held;
 
     // Beat queue
     pme_slice_queue u_queue (
@@ -154,9 +184,10 @@ module pme_slice #(
         .sram_write    (sram_write),
         .sram_address  (sram_address),
         .slot_valid    (slot_valid),
-        .slot_lanes    (slot_lanes),
-        .slot_first    (slot_first),
-        .slot_number   (slot_number)
+        .slot_number   (slot_number),
+        .sample_valid  (sample_valid),
+        .sample_lanes  (sample_lanes),
+        .sample_first  (sample_first)
     );
 
     // Lane tables
@@ -182,8 +213,9 @@ module pme_slice #(
         .scan_en       (scan_en),
         .table_data    (table_bits),
         .slot_valid    (slot_valid),
-        .slot_lanes    (slot_lanes),
-        .slot_first    (slot_first),
+        .sample_valid  (sample_valid),
+        .sample_lanes  (sample_lanes),
+        .sample_first  (sample_first),
         .reject        (reject),
         .boundary_mask (boundary_mask),
         .report_mask   (report_mask),

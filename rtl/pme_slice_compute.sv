@@ -7,8 +7,9 @@ module pme_slice_compute #(
     input  logic                           scan_en,
     input  logic [7:0][PATTERN_BITS-1:0]   table_data,
     input  logic                           slot_valid,
-    input  logic [7:0]                     slot_lanes,
-    input  logic                           slot_first,
+    input  logic                           sample_valid,
+    input  logic [7:0]                     sample_lanes,
+    input  logic                           sample_first,
     input  logic                           reject,
     input  logic [PATTERN_BITS-2:0]        boundary_mask,
     input  logic [PATTERN_BITS-1:0]        report_mask,
@@ -22,24 +23,59 @@ module pme_slice_compute #(
     logic [P-1:0]   state;
     logic [P-1:0]   saved;
     logic [P-1:0]   chain [9];
+    (* keep *) logic [P-1:0] channel_out [3];
     logic [P-2:0]   link_mask [8];
     logic [P-1:0]   lane_report [8];
     logic [7:0]     lane_any;
     logic [7:0]     lane_multi;
     logic [7:0]     total_any;
     logic [7:0]     total_multi;
+    logic [7:0]     slot_lanes;
+    logic           slot_first;
     logic           fresh;
     logic           state_clk;
     logic           saved_clk;
 
+    // Keep the slot's lane-valid bits once for each channel and its first
+    // bit beside lane 0. These are copies of the issue stage's slot register
+    // and load with it, so that each channel's control fans out locally.
+    for (genvar c = 0; c < 4; c++) begin : g_channel
+        logic [1:0] lanes;
+
+        always_ff @(posedge clk) begin
+            if (sample_valid) begin
+                lanes <= sample_lanes[2*c +: 2];
+            end
+        end
+
+        assign slot_lanes[2*c +: 2] = lanes;
+    end
+
+    always_ff @(posedge clk) begin
+        if (sample_valid) begin
+            slot_first <= sample_first;
+        end
+    end
+
     // Start each packet, and the first beat after reset, from all ones
     assign chain[0] = state | {P{slot_first | fresh}};
 
-    // Eight masked shift-or steps; an invalid lane passes the state through
+    // Eight masked shift-or steps; an invalid lane passes the state through.
+    // The state between lane pairs is kept as one net a bit, because it
+    // crosses a pair of macros there and M6 has room for one wire a bit.
     for (genvar k = 0; k < 8; k++) begin : g_step
+        logic [P-1:0] step_in;
+
+        if (k == 2 || k == 4 || k == 6) begin : g_pair
+            assign channel_out[k/2 - 1] = chain[k];
+            assign step_in = channel_out[k/2 - 1];
+        end else begin : g_inner
+            assign step_in = chain[k];
+        end
+
         assign link_mask[k] = boundary_mask & {(P-1){slot_lanes[k]}};
         assign lane_report[k] = report_mask & {P{slot_lanes[k]}};
-        assign chain[k+1] = (table_data[k] & {P{slot_lanes[k]}}) | {chain[k][P-2:0] & link_mask[k], 1'b0} | (chain[k] & {P{~slot_lanes[k]}});
+        assign chain[k+1] = (table_data[k] & {P{slot_lanes[k]}}) | {step_in[P-2:0] & link_mask[k], 1'b0} | (step_in & {P{~slot_lanes[k]}});
         assign match_vector[k] = ~chain[k+1] & lane_report[k];
 
         pme_slice_vector_count #(

@@ -38,7 +38,7 @@ module pme_slice_config #(
     logic [255:0] boundary_word_source;
     logic [255:0] report_word_source;
     logic [31:0]  mask_word;
-    logic [255:0] lane_entry;
+    logic [31:0]  lane_word [8];
     logic [31:0]  table_word;
     logic         boundary_clk;
     logic         report_clk;
@@ -105,9 +105,13 @@ module pme_slice_config #(
     assign report_word_source = 256'(report_mask);
     assign mask_word = (op == OP_READ_B) ? boundary_word_source[32*word +: 32] : report_word_source[32*word +: 32];
 
-    // Table word, one cycle after the macro read
-    assign lane_entry = table_data[lane];
-    assign table_word = lane_entry[32*word +: 32];
+    // Table word, one cycle after the macro read. The word is picked in each
+    // lane's channel first, so that only 32 bits cross the macros to the band.
+    for (genvar k = 0; k < 8; k++) begin : g_lane_word
+        assign lane_word[k] = table_data[k][32*word +: 32];
+    end
+
+    assign table_word = lane_word[lane];
 
     // Completion and read data
     always_ff @(posedge clk) begin

@@ -15,9 +15,10 @@ module pme_slice_issue (
     output logic            sram_write,
     output logic [7:0][7:0] sram_address,
     output logic            slot_valid,
-    output logic [7:0]      slot_lanes,
-    output logic            slot_first,
-    output logic [9:0]      slot_number
+    output logic [9:0]      slot_number,
+    output logic            sample_valid,
+    output logic [7:0]      sample_lanes,
+    output logic            sample_first
 );
 
     // Beat record fields
@@ -106,8 +107,11 @@ module pme_slice_issue (
 
     // Compute stage slot
     assign slot_valid = newer_valid;
-    assign slot_lanes = newer_beat[LANES_LSB +: 8];
-    assign slot_first = newer_beat[FIRST_BIT];
     assign slot_number = newer_beat[NUMBER_LSB +: 10];
+
+    // Slot control as it is loaded, for the compute stage's own copies
+    assign sample_valid = sampled_valid;
+    assign sample_lanes = sampled_beat[LANES_LSB +: 8];
+    assign sample_first = sampled_beat[FIRST_BIT];
 
 endmodule

@@ -37,7 +37,11 @@ module pme_slice_match #(
     logic          active;
     logic          free;
     logic          load;
-    logic          reject_next;
+    logic          refuse;
+    logic          take;
+    logic          held_keep;
+    logic          multi_keep;
+    logic          rejected_keep;
     logic [7:0]    lane_hit;
     logic [P-1:0]  bit_hit;
     logic [7:0]    lane_any;
@@ -58,7 +62,7 @@ module pme_slice_match #(
     assign encode = held & room;
 
     // A beat whose matches find M busy is read again
-    assign reject_next = active & ~free & vector_any;
+    assign refuse = rst_n & active & ~free;
 
     // Clear the bit that the encoder took last cycle. It is held predecoded
     // in registers, so M's next state needs no priority logic, and the
@@ -126,32 +130,34 @@ module pme_slice_match #(
     assign first_index = node_index[1];
     assign held_lane = first_index[10:8];
 
-    // Flags of M, the reject flop and the last slot
+    // Flags that take the new vector. Its any and multi flags come last on
+    // the longest paths of the slice, so each flag is an AND-OR with the
+    // vector's flag at the final gate and the rest, reset included, ahead.
+    assign take = rst_n & load;
+    assign held_keep = rst_n & ~load & (encode ? held_multi : held);
+    assign multi_keep = rst_n & ~load & (encode ? total_three : held_multi);
+    assign rejected_keep = rst_n & ~active & last_rejected;
+
+    always_ff @(posedge clk) begin
+        held <= held_keep | (take & vector_any);
+        held_multi <= multi_keep | (take & vector_multi);
+        reject <= refuse & vector_any;
+        last_rejected <= rejected_keep | (refuse & vector_any);
+    end
+
+    // Encoder state, the reject pulse and the last slot
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            held <= 1'b0;
-            held_multi <= 1'b0;
             clear_lane <= 8'd0;
             entry_valid <= 1'b0;
-            reject <= 1'b0;
             reject_pulse <= 1'b0;
             last_number <= 10'h3ff;
-            last_rejected <= 1'b0;
         end else begin
-            if (load) begin
-                held <= vector_any;
-                held_multi <= vector_multi;
-            end else if (encode) begin
-                held <= held_multi;
-                held_multi <= total_three;
-            end
             clear_lane <= (encode & ~load) ? 8'(1 << first_index[10:8]) : 8'd0;
             entry_valid <= encode;
-            reject <= reject_next;
             reject_pulse <= reject;
             if (active) begin
                 last_number <= slot_number;
-                last_rejected <= reject_next;
             end
         end
     end

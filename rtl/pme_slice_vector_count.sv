@@ -8,7 +8,7 @@ module pme_slice_vector_count #(
 );
 
     logic [511:1] node_any;
-    logic [511:1] node_multi;
+    logic [255:1] pair;
 
     // Leaves, zero above WIDTH
     for (genvar i = 0; i < 256; i++) begin : g_leaf
@@ -17,16 +17,17 @@ module pme_slice_vector_count #(
         end else begin : g_pad
             assign node_any[256 + i] = 1'b0;
         end
-        assign node_multi[256 + i] = 1'b0;
     end
 
-    // Pairwise tree, eight levels
+    // Pairwise any tree. Two or more bits are set exactly when some node
+    // has a bit on both sides, so the count is one wide OR of the pairs and
+    // needs no chain through the levels.
     for (genvar n = 1; n < 256; n++) begin : g_node
         assign node_any[n] = node_any[2*n] | node_any[2*n+1];
-        assign node_multi[n] = node_multi[2*n] | node_multi[2*n+1] | (node_any[2*n] & node_any[2*n+1]);
+        assign pair[n] = node_any[2*n] & node_any[2*n+1];
     end
 
     assign any = node_any[1];
-    assign multi = node_multi[1];
+    assign multi = |pair;
 
 endmodule

@@ -6,3 +6,17 @@ syn-02,2026-12-19T23:22Z,pme_top,synthesis,3,0,,,,1904.7,12906,2f5a36d,runs/syn-
 pnr-slice-01,2026-12-19T23:32Z,pme_slice,place,-20.9,-20.9,7.9,,,26328.4,29245,634666c,runs/pnr-slice-01.rst
 pnr-slice-01,2026-12-19T23:33Z,pme_slice,global_route,-857.6,-56866.6,7.7,61126,,26328.4,29245,634666c,runs/pnr-slice-01.rst
 pnr-top-01,2026-12-19T23:40Z,pme_top,place,-85.5,-479.6,-6.5,,,3582.9,22274,3fc10ad,runs/pnr-top-01.rst
+pnr-slice-02,2026-12-20T01:16Z,pme_slice,place,-117.8,-1059.1,8.8,,,26949,32850,9dfc8ee,runs/pnr-slice-02.rst
+pnr-slice-02,2026-12-20T01:17Z,pme_slice,global_route,-403.6,-44544.2,8.4,37,,26949,32850,9dfc8ee,runs/pnr-slice-02.rst
+pnr-slice-03,2026-12-20T01:19Z,pme_slice,cts,-11.7,-729.6,-9.6,,,27322,36466,9dfc8ee,runs/pnr-slice-03.rst
+pnr-slice-03,2026-12-20T01:21Z,pme_slice,global_route,-307.2,-14534.2,-8.4,37,,27540,38821,9dfc8ee,runs/pnr-slice-03.rst
+pnr-slice-03,2026-12-20T01:25Z,pme_slice,route,-160.6,-9042.2,-4.9,0,0,27540,38821,9dfc8ee,runs/pnr-slice-03.rst
+pnr-top-02,2026-12-20T00:38Z,pme_top,place,-54.8,-158.8,-0.1,,,3602.2,21658,a05c25c,runs/pnr-top-02.rst
+pnr-top-03,2026-12-20T01:07Z,pme_top,cts,-57.8,-252.4,10.0,,,4012.2,25722,a05c25c,runs/pnr-top-03.rst
+pnr-top-03,2026-12-20T01:08Z,pme_top,global_route,-276.8,-19650.0,-116.2,,,4012.2,25722,a05c25c,runs/pnr-top-03.rst
+pnr-top-03,2026-12-20T01:12Z,pme_top,final,-68.0,-681.4,-23.1,,0,4012.2,25722,a05c25c,runs/pnr-top-03.rst
+pnr-top-04,2026-12-20T01:49Z,pme_top,place,-57.7,-194.0,-5.6,,,3613.0,21696,a05c25c,runs/pnr-top-04.rst
+pnr-top-04,2026-12-20T01:50Z,pme_top,cts,-63.3,-292.4,10.0,,,3629.4,23335,a05c25c,runs/pnr-top-04.rst
+pnr-top-04,2026-12-20T01:51Z,pme_top,global_route,-185.0,-15301.3,-49.2,0,,3629.4,23335,a05c25c,runs/pnr-top-04.rst
+pnr-top-04,2026-12-20T02:00Z,pme_top,route,-106.8,-877.1,-25.6,,0,3629.4,23335,a05c25c,runs/pnr-top-04.rst
+pnr-top-04,2026-12-20T02:07Z,pme_top,final,-106.9,-940.9,5.2,,0,3639.9,23554,a05c25c,runs/pnr-top-04.rst

@@ -56,3 +56,20 @@ proc kit_set_wire_rc {} {
   set_wire_rc -signal -layers {M4 M5}
   set_wire_rc -clock -layer M5
 }
+
+# Read LEF and the Liberty of several corners, one timing corner each
+proc kit_read_corners {corners} {
+  global kit_dir kit_tech_lef kit_ram_master kit_lib_dir
+  define_corners {*}$corners
+  read_lef $kit_tech_lef
+  foreach lef [kit_cell_lefs] {
+    read_lef $lef
+  }
+  read_lef $kit_dir/lef/$kit_ram_master.lef
+  foreach corner $corners {
+    foreach lib [kit_liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $kit_lib_dir/$kit_ram_master.lib
+  }
+}

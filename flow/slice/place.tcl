@@ -21,13 +21,25 @@ check_macros place
 check_supplies place
 check_end place
 
-# Place globally and stitch the chains by location
+# Hold the port, lane, state and mask registers where the floorplan wants them
 source $flow_root/flow/slice/port_registers.tcl
+source $flow_root/flow/slice/anchors.tcl
 if {$lane_regions} {
   source $flow_root/flow/slice/regions.tcl
 }
+
+# Place globally, then buffer the masks and R by the channels that their
+# loads were placed in, and stitch the chains by location. The stitch joins
+# the crossing registers' outputs too, so their nets are opened for it.
 global_placement -density $place_density -timing_driven
+source $flow_root/flow/slice/crossings.tcl
+foreach net $mask_nets {
+  $net setDoNotTouch 0
+}
 set chain_lengths [scan_stitch_chains $scan_chains $scan_chain_limit "scan_in\[%d\]" "scan_out\[%d\]"]
+foreach net $mask_nets {
+  $net setDoNotTouch 1
+}
 global_connect
 global_placement -density $place_density -incremental -timing_driven
 check_constraints place $reports/place_check_setup.txt
@@ -45,8 +57,8 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Free the port registers for legalization
-foreach cell $anchored {
+# Free the held cells for legalization
+foreach cell [concat $anchored $held_registers $mask_buffers] {
   $cell setPlacementStatus PLACED
 }
 

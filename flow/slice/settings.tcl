@@ -14,7 +14,7 @@ proc setting_env {name default} {
 set build_dir [setting_env SLICE_BUILD $flow_root/build/$design]
 set netlist [setting_env SLICE_NETLIST $build_dir/synth.v]
 set func_sdc [setting_env SLICE_SDC $flow_root/sdc/$design.func.sdc]
-set thread_count 8
+set thread_count [setting_env SLICE_THREADS 6]
 
 # Options and steps of the layout tool's own, from its hook file
 set tool_options [dict create]
@@ -90,17 +90,41 @@ set scan_flop_map {
 
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFH*_ASAP7_75t_SL ICG* DFF* DHL* DLL*}
-set place_density 0.60
-# Lane regions for the first global placement, off: see the run record
+set place_density [setting_env SLICE_PLACE_DENSITY 0.45]
+set mask_buffer_master BUFx2_ASAP7_75t_L
+set mask_drivers {INV INVx6_ASAP7_75t_L BUF BUFx6f_ASAP7_75t_L SDFH SDFHx4_ASAP7_75t_L}
+# Lane regions for the first global placement, around the read pins
 set lane_regions [setting_env SLICE_LANE_REGIONS 0]
+set region_margin [setting_env SLICE_REGION_MARGIN 10.0]
 set lane_depth 4
 set lane_fanout_limit 64
-set region_type EXCLUSIVE
+set region_type [setting_env SLICE_REGION_TYPE EXCLUSIVE]
 set state_register_pattern {^u_compute\.(state|saved)\\?\[}
 
 # Registers named in the timing report
 set recurrence_register_pattern {^u_compute\.state\\?\[}
 set reject_register_pattern {^u_match\.reject\$}
 
-# Global route
-set route_adjustment 0.25
+# Clock tree and repair
+set repair_corners {slow fast}
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set late_clock_pattern {u_match\.(held|held_multi|reject|last_rejected)\$.*}
+set late_clock_buffer BUFx2_ASAP7_75t_L
+set late_clock_stages 5
+set hold_margin 10
+
+# Global route. Over the macros M6 carries only long straight wires, so its
+# tracks are given in full.
+set route_adjustments {M2 0.25 M3 0.1 M4 0.25 M5 0.1 M6 0.0}
+
+# Fill
+# Each threshold's rows need fillers of their own implant
+set fill_cells {}
+foreach vt $kit_vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -32,10 +32,18 @@ set reject_ends [register_data_pins $reject_register_pattern]
 puts "timing: [llength $ram_outputs] SRAM outputs, [llength $recurrence_ends] R inputs, [llength $reject_ends] reject inputs"
 
 set fields {capacitance slew fanout input_pins}
+set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 set out [open $timing_file w]
 puts $out "worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 puts $out "total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
-puts $out "worst hold slack [format %.1f [sta::worst_slack -min]] ps (ideal clocks)"
+puts $out "worst hold slack [format %.1f [sta::worst_slack -min]] ps ($clocks)"
+foreach corner [sta::corners] {
+  set name [$corner name]
+  foreach {kind delay} {setup max hold min} {
+    set path [find_timing_paths -path_delay $delay -corner $name]
+    puts $out [format "corner %s worst %s slack %.1f ps" $name $kind [get_property $path slack]]
+  }
+}
 close $out
 
 # Recurrence: SRAM read data to R
@@ -56,4 +64,4 @@ report_checks -group_path_count 20 -endpoint_path_count 1 -format end >> $timing
 report_checks -group_path_count 3 -fields $fields -digits 1 >> $timing_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_file
 report_design_area >> $timing_file
-puts "timing: worst setup slack [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps"
+puts "timing: worst setup slack [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"

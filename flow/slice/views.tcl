@@ -3,7 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $thread_count
 set corner [setting_env SLICE_CORNER slow]
-set stage [setting_env SLICE_STAGE place]
+set stage [setting_env SLICE_STAGE final]
 set views $build_dir/views
 file mkdir $views
 
@@ -23,9 +23,16 @@ close $out
 # Load one corner only, so that each view keeps its own delays
 kit_read $corner
 read_db $build_dir/$stage.odb
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $view_sdc
 kit_set_wire_rc
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 puts "views: wrote $views/${design}_$corner.lib"

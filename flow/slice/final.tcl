@@ -1,0 +1,42 @@
+# Slice final layout
+
+source [file dirname [info script]]/settings.tcl
+source $flow_root/flow/common/checks.tcl
+set_thread_count $thread_count
+set reports $build_dir/reports
+set final_dir $build_dir/final
+file mkdir $reports $final_dir
+set stage_start [clock seconds]
+
+# Load the routed slice
+kit_read_corners $repair_corners
+read_db $build_dir/route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $func_sdc
+kit_set_wire_rc
+
+# Fill every row beside the taps
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies final
+check_end final
+
+# Write the layout before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $final_dir/$design.def
+write_verilog $final_dir/$design.v
+write_verilog -include_pwr_gnd $final_dir/$design.pg.v
+puts "final: written $final_dir/$design.def"
+
+# Time on extracted wires, read once for each corner. The kit has one set of
+# extraction rules, so one SPEF serves both.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $final_dir/$design.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $final_dir/$design.spef
+}
+set timing_file $reports/final_timing.txt
+source $flow_root/flow/slice/timing_report.tcl
+puts "final: [expr {[clock seconds] - $stage_start}] s"
