@@ -216,6 +216,29 @@ proc scan_follow {net kinds} {
     return {}
 }
 
+# Tell whether a net reaches the named output port through buffers and inverters
+proc scan_reaches_port {net port} {
+    set front [list $net]
+    for {set depth 0} {$depth < 24 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $port} { return 1 }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL"} { lappend next $out }
+                }
+            }
+        }
+        set front $next
+    }
+    return 0
+}
+
 if {$stage ne "floorplan"} {
     set chained 0
     for {set chain 64} {$chain < 72} {incr chain} {
@@ -227,7 +250,10 @@ if {$stage ne "floorplan"} {
             set found [scan_follow $net {flop port}]
             set flop [lsearch -inline -index 0 $found flop]
             if {$flop eq ""} {
+                # Look further for the chain's own port where the last flop also drives a
+                # functional port, which lies nearer than the scan port's buffer
                 set end [lindex [lsearch -inline -index 0 $found port] 1]
+                if {[scan_reaches_port $net scan_out\[$chain\]]} { set end scan_out\[$chain\] }
                 break
             }
             set inst [lindex $flop 1]

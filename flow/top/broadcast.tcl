@@ -8,7 +8,10 @@
 # which drives the middle and north slices' pins. Both wires over a slice are plain M7 of about
 # 200 um, and the buffers and their nets are kept from later repair, which would otherwise cut
 # those wires with buffers that land in no row. The register's own net to the band buffers is
-# left to the repair, since it runs in the band.
+# left to the repair, since it runs in the band. The buffers of successive nets stand in five
+# tiers 2.16 um apart: in one line under the pins, their way up to M7 and to the pins left the
+# detailed router with more nets than tracks there. Nets and buffers take different names,
+# since a netlist cannot hold a wire and an instance of one name.
 proc broadcast_trees {buffer_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_name]
@@ -28,6 +31,7 @@ proc broadcast_trees {buffer_name} {
     set rows [lsort -integer -unique $rows]
     set slice_height [[[lindex $slices 0] getBBox] getDY]
     set band_y [expr {[lindex $rows 0] - [ord::microns_to_dbu 3.0]}]
+    set tier_step [ord::microns_to_dbu 2.16]
     set channel_y [expr {([lindex $rows 0] + $slice_height + [lindex $rows 1]) / 2}]
 
     set trees 0
@@ -54,7 +58,7 @@ proc broadcast_trees {buffer_name} {
             lassign [[lindex $members 0 1] getAvgXY] found x
             set stem "broadcast_${trees}_column$column"
 
-            set channel_net [odb::dbNet_create $block ${stem}_channel]
+            set channel_net [odb::dbNet_create $block ${stem}_channel_net]
             foreach member $upper {
                 [lindex $member 1] disconnect
                 [lindex $member 1] connect $channel_net
@@ -62,7 +66,7 @@ proc broadcast_trees {buffer_name} {
             set channel_buffer [odb::dbInst_create $block $master ${stem}_channel]
             [$channel_buffer findITerm Y] connect $channel_net
 
-            set band_net [odb::dbNet_create $block ${stem}_band]
+            set band_net [odb::dbNet_create $block ${stem}_band_net]
             foreach member [lsearch -all -inline -exact -index 0 $members 0] {
                 [lindex $member 1] disconnect
                 [lindex $member 1] connect $band_net
@@ -72,8 +76,9 @@ proc broadcast_trees {buffer_name} {
             [$band_buffer findITerm Y] connect $band_net
             [$band_buffer findITerm A] connect $net
 
-            $band_buffer setLocation $x $band_y
-            $channel_buffer setLocation $x $channel_y
+            set tier [expr {$trees % 5}]
+            $band_buffer setLocation $x [expr {$band_y - $tier * $tier_step}]
+            $channel_buffer setLocation $x [expr {$channel_y - ($tier - 2) * $tier_step / 2}]
             foreach buffer [list $band_buffer $channel_buffer] {
                 $buffer setPlacementStatus PLACED
                 set_dont_touch [get_cells [$buffer getName]]

@@ -1,7 +1,35 @@
 # Northeast cell decoupling
 
+# Find the northeast cell from the slices
+# It spans from the east column and the north row of slices, less their halo, to the core's
+# corner. The keep-out in its corner has no rows.
+set block [ord::get_db_block]
+set slice_columns {}
+set slice_rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend slice_columns [[$inst getBBox] xMin]
+    lappend slice_rows [[$inst getBBox] yMin]
+}
+set halo [ord::microns_to_dbu 1.08]
+set core [$block getCoreArea]
+set northeast_box [lmap value [list [expr {[lindex [lsort -integer -unique $slice_columns] 2] - $halo}] \
+    [expr {[lindex [lsort -integer -unique $slice_rows] 2] - $halo}] [$core xMax] [$core yMax]] {
+    ord::dbu_to_microns $value
+}]
+
+# Lift the placement blockage that held the cell free
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {abs([ord::dbu_to_microns [$box xMin]] - [lindex $northeast_box 0]) < 0.01 &&
+        abs([ord::dbu_to_microns [$box yMin]] - [lindex $northeast_box 1]) < 0.01} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Fill every free site of the cell outside the keep-out, largest cells first
-# Fillers close the last gaps, so that no later step finds a site for logic there.
+# The cell holds no signal wire, and the decoupling cells' own metal is M1 only, below the
+# lowest signal layer. Fillers close the last gaps.
 set decap_masters [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     [ord::get_db] findMaster ${name}_ASAP7_75t_L
 }]

@@ -74,18 +74,21 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 source [file dirname [info script]]/pins.tcl
 
 # Swap the top's own flops for scan flops
-# The swap makes the flops anew, so it comes before they join the band's regions.
+# The swap makes the flops anew, so it comes before they join the band's region.
 source [file dirname [info script]]/scan.tcl
 scan_swap_flops
 
-# Fence the band's regions
+# Fence the band
 source [file dirname [info script]]/regions.tcl
 
 # Build the power grid
 source [file dirname [info script]]/pdn.tcl
 
-# Fill the northeast cell with decoupling cells
-source [file dirname [info script]]/decap.tcl
+# Hold the northeast cell free of logic until the fill
+# Its 144,000 decoupling cells go in after detailed routing, so that placement, the tree and the
+# router do not carry them. Until then a soft placement blockage keeps the placer out, and the
+# floorplan check finds any repeater that legalisation puts there. A hard one fails the taps.
+create_blockage -region $northeast_box -soft
 
 # Save
 report_design_area

@@ -2,7 +2,7 @@
 
 # Mark the keep-out and the cell around it
 # The sensor and process monitor take 80 x 80 um in the die's corner, free of cells and of
-# routing up to M7. The rest of the cell is filled with decoupling cells by decap.tcl.
+# routing up to M7. The rest of the cell takes decoupling cells at the fill (decap.tcl).
 set keepout_size 80.0
 set keepout_box [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] \
     $die_width $die_height]

@@ -29,10 +29,12 @@ set chains [scan_stitch $slice_names]
 step_time "scan stitch" $start
 
 # Place again, timing driven, with the chains in
-# The placer buffers nothing here. The band's regions keep out every cell that is no member, so
-# its buffers would all land in the channels.
+# The placer buffers nothing here. The band's region keeps out every cell that is no member, so
+# its buffers would all land in the channels. At a density of 0.6 the middle of the band, where
+# the merge and the payload pins meet, left some 50,000 markers in a trial detailed route; at
+# 0.4 the band still has room to spare.
 set start [clock milliseconds]
-global_placement -density 0.6 -timing_driven -keep_resize_below_overflow 0
+global_placement -density 0.4 -timing_driven -keep_resize_below_overflow 0
 step_time "timing placement" $start
 
 # Open the band to the repeaters
@@ -49,6 +51,18 @@ estimate_parasitics -placement
 broadcast_trees BUFx12f_ASAP7_75t_L
 step_time "broadcast trees" $start
 
+# Give the slice chains repeaters of their own, kept from later repair
+# The wires between two repeaters keep to M4 to M7, whose resistance is half of M2's. Held to
+# M6 and M7, they and the broadcast trees left some 250,000 markers in a trial detailed route,
+# most at the pins of the band buffers below the slices.
+set start [clock milliseconds]
+lassign [scan_feedthroughs BUFx12f_ASAP7_75t_SL 140] feed_nets feed_long_nets
+set feed_cells [get_cells *_feed*]
+set_dont_touch [get_nets $feed_nets]
+set_dont_touch $feed_cells
+tool_hook upper_layers $feed_long_nets
+step_time "scan feedthroughs" $start
+
 # Repair slew, capacitance and long wires
 # A slew limit of 200 ps, tighter than the kit's 320 ps, holds for the layout steps only. Without
 # it long wires kept few repeaters, and the setup repair once left 530 um of bare wire into a
@@ -60,12 +74,13 @@ repair_design -max_wire_length 150
 step_time "repair design" $start
 
 # Legalise and repair setup, then the functional paths alone
-# The scan feedthroughs of the east column miss by 60 to 90 ps for their length alone, and a
-# repair that goes by the worst end stops there and leaves the merge's paths short. A second
-# pass takes the functional paths alone, with the scan ports' repeaters held as they are.
+# A repair that goes by the worst end stops at a scan port's path and leaves the merge's paths
+# short. A second pass takes the functional paths alone, with the scan ports' repeaters held as
+# they are.
 set start [clock milliseconds]
 detailed_placement
 estimate_parasitics -placement
+tool_hook before_repair
 repair_timing -setup -repair_tns 100
 set feedthroughs [get_cells [scan_port_buffers]]
 set_dont_touch $feedthroughs
@@ -75,6 +90,7 @@ repair_timing -setup -repair_tns 100
 unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 unset_dont_touch $feedthroughs
+set_dont_touch $feed_cells
 detailed_placement
 check_placement
 step_time "repair timing" $start

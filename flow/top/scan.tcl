@@ -233,3 +233,95 @@ proc scan_port_buffers {} {
     }
     return [dict keys $found]
 }
+
+# Give every slice chain repeaters of its own between its ports and the slice's pins
+# The repair buffered these 500 to 800 um nets every 55 um with small cells, at about
+# 0.65 ps/um, and the east slices' chains missed the 40% port budget by up to 85 ps. Large
+# repeaters a fixed step apart along the path take about 0.45 ps/um. Each net leaves its port
+# along the port's own row height and turns up to the slice pin at its end, so repeaters stand
+# on that line. Returns all the chains' nets and, apart, those between two repeaters.
+proc scan_feedthroughs {buffer_name step} {
+    set block [scan_block]
+    set master [[ord::get_db] findMaster $buffer_name]
+    set step [ord::microns_to_dbu $step]
+    set lead [ord::microns_to_dbu 6.0]
+    set nets {}
+    set between {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> way index] || $index >= 64} continue
+        set net [$bterm getNet]
+        set pin ""
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set pin $iterm }
+        }
+        if {$pin eq ""} { error "scan: [$bterm getName] reaches no slice pin" }
+        set port_box [$bterm getBBox]
+        set port_x [$port_box xMax]
+        set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+        lassign [$pin getAvgXY] found pin_x pin_y
+
+        # Stations evenly from the port along its row, and one just below the pin
+        set run [expr {$pin_x - $port_x}]
+        set parts [expr {max(1, int(ceil(double($run) / $step)))}]
+        set stations {}
+        for {set part 0} {$part < $parts} {incr part} {
+            lappend stations [list [expr {$port_x + $lead + $part * $run / $parts}] $port_y]
+        }
+        lappend stations [list $pin_x [expr {$pin_y - $lead}]]
+        if {$way eq "out"} { set stations [lreverse $stations] }
+
+        # Cut the net at each station, from the driving end
+        # The port keeps its own net, which carries the port's name: a net of that name away
+        # from the port reads as a second driver of the port once the layout is written out as
+        # a netlist. An output chain therefore starts on a new net at the slice pin and ends on
+        # the port's net.
+        set stem [string map {[ _ ] {}} [$bterm getName]]
+        set driven $net
+        if {$way eq "out"} {
+            set driven [odb::dbNet_create $block ${stem}_pin_net]
+            $pin disconnect
+            $pin connect $driven
+        }
+        set number 0
+        foreach station $stations {
+            if {$way eq "in"} {
+                set next [odb::dbNet_create $block ${stem}_feed${number}_net]
+                $pin disconnect
+                $pin connect $next
+            } elseif {$number == [llength $stations] - 1} {
+                set next $net
+            } else {
+                set next [odb::dbNet_create $block ${stem}_feed${number}_net]
+            }
+            set inst [odb::dbInst_create $block $master ${stem}_feed$number]
+            [$inst findITerm A] connect $driven
+            [$inst findITerm Y] connect $next
+            $inst setLocation {*}$station
+            $inst setPlacementStatus PLACED
+            lappend nets [$driven getName]
+            if {$number > 0} { lappend between [$driven getName] }
+            set driven $next
+            incr number
+            incr count
+        }
+        lappend nets [$driven getName]
+    }
+    global_connect
+    puts "scan: [llength $nets] feedthrough nets, $count repeaters"
+    return [list $nets $between]
+}
+
+# Return the feedthrough nets that run between two of their repeaters
+proc scan_feed_long_nets {} {
+    set nets {}
+    foreach net [[scan_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set ends 0
+        foreach iterm [$net getITerms] {
+            if {[string match *_feed* [[$iterm getInst] getName]]} { incr ends }
+        }
+        if {$ends >= 2} { lappend nets [$net getName] }
+    }
+    return $nets
+}

@@ -13,15 +13,31 @@ foreach vt {L SL} {
 }
 read_lef $::env(SLICE_LEF)
 
-# Read the slow corner
-foreach vt {LVT SLVT} {
-    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
-                   OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
-                   SEQ_${vt}_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+# Read the corners, the slow one alone unless TOP_CORNERS names more
+# The slice's view of each corner lies beside its slow view, named by the corner.
+set top_corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "slow"}]
+if {[llength $top_corners] > 1} {
+    define_corners {*}$top_corners
+}
+foreach corner $top_corners {
+    set tag [dict get {slow SS typical TT fast FF} $corner]
+    set files {}
+    foreach vt {LVT SLVT} {
+        lappend files $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    lappend files [string map [list _slow.lib _$corner.lib] $::env(SLICE_LIB)]
+    foreach file $files {
+        if {[llength $top_corners] > 1} {
+            read_liberty -corner $corner $file
+        } else {
+            read_liberty $file
+        }
     }
 }
-read_liberty $::env(SLICE_LIB)
 
 # Keep repair off the weak and the scan cells
 proc top_dont_use {} {
@@ -32,4 +48,15 @@ proc top_dont_use {} {
 proc top_wire_rc {} {
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
+}
+
+# Run a step of the layout tool's own where its hook file has one
+# The hook file stays with the tools. Without it these steps are left out.
+proc tool_hook {step args} {
+    if {[info commands hook_top_$step] ne ""} {
+        hook_top_$step {*}$args
+    }
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
 }
