@@ -62,7 +62,7 @@
       "+test=registers,packets,dr5_partial_beat,dr2_progress_order",
       "+test=latency",
       "+test=workload",
-      "+test=dr1_match_burst,dr4_back_to_back",
+      "+test=dr1_match_burst,dr4_back_to_back,full_slices",
       "+test=dr3_output_stall",
       "+test=table_update",
       "+test=dr7_core_reset",

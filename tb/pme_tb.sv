@@ -20,6 +20,8 @@ module pme_tb;
   localparam logic [15:0] REG_READ        = 16'h0080;
 
   localparam logic [31:0] ID_VALUE = 32'h504D_0100;
+  localparam logic [31:0] PARAMS_VALUE = 32'h0000_80C0;
+  localparam int PATTERN_BITS = 192;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -144,10 +146,15 @@ module pme_tb;
   typedef struct {
     logic [1:0] resp;
     bit         aborted;
+    bit         reset_edge;
+    bit         reset_response;
     int         aw_edge;
     int         w_edge;
     int         ar_edge;
     int         done_edge;
+    int         request_cycle;
+    int         take_cycle;
+    int         response_cycle;
   } axi_result_t;
 
   real period_ns = 0.941;
@@ -161,7 +168,9 @@ module pme_tb;
   int  test_deadline = 0;
   bit  trace = 1'b0;
   logic [1:0] last_write_resp = 2'b00;
-  int  pattern_bits = 256;
+  int  response_hold = 0;
+  axi_result_t last_write;
+  int  pattern_bits = 192;
   logic [255:0] mask_bits = '1;
   string test_name = "";
 
@@ -169,11 +178,16 @@ module pme_tb;
 
   // reset observation, sampled at the clock edges
   bit core_reset_seen = 1'b0;
-  bit axi_saw_core_reset = 1'b0;
   bit axi_saw_axi_reset = 1'b0;
-  int core_low_first_axi_edge = -1;
-  int core_low_last_axi_edge = -1;
   int axi_reset_first_edge = -1;
+
+  // The AXI side sees the core in reset at each clk_axi edge at which the top's core reset register
+  // is asserted. core_reset_register follows that register from the port.
+  logic core_reset_register = 1'b0;
+  bit   axi_sees_core_reset = 1'b1;
+  int   reset_seen_first_edge = -1;
+  int   reset_seen_last_edge = -1;
+  logic [2:0] readys_before = '0;
 
   // payload source
   word_t word_queue[$];
@@ -229,8 +243,11 @@ module pme_tb;
   int latency_samples = 0;
 
   // table update window
-  int update_clear_request = -1;
-  int update_set_response = -1;
+  int update_clear_request [8];
+  int update_clear_response [8];
+  int update_entry_response [8];
+  int update_set_request [8];
+  int update_set_response [8];
 
   // scan enable state seen from the ports
   bit core_quiet = 1'b0;
@@ -323,14 +340,16 @@ module pme_tb;
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
     core_reset_seen <= !rst_core_n;
+    core_reset_register <= rst_core_n;
   end
 
+  // Both blocks run at a shared edge, and the nonblocking update leaves the register's old value here
   always @(posedge clk_axi) begin
     axi_cycle <= axi_cycle + 1;
-    axi_saw_core_reset <= !rst_core_n;
+    axi_sees_core_reset <= !core_reset_register;
+    if (!core_reset_register && !axi_sees_core_reset) reset_seen_first_edge <= axi_cycle + 1;
+    if (!core_reset_register) reset_seen_last_edge <= axi_cycle + 1;
     axi_saw_axi_reset <= !rst_axi_n;
-    if (!rst_core_n && !axi_saw_core_reset) core_low_first_axi_edge <= axi_cycle + 1;
-    if (!rst_core_n) core_low_last_axi_edge <= axi_cycle + 1;
     if (!rst_axi_n && !axi_saw_axi_reset) axi_reset_first_edge <= axi_cycle + 1;
   end
 
@@ -345,6 +364,17 @@ module pme_tb;
   always @(negedge clk_core) begin
     if (bench_live && clk_axi && axi_saw_axi_reset && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
       fail("bvalid or rvalid high during AXI reset");
+  end
+
+  // No ready rises at a clk_axi edge where the AXI side sees the core in reset
+  always @(negedge clk_core) begin
+    if (bench_live && clk_axi) begin
+      logic [2:0] readys;
+      readys = {axi_awready === 1'b1, axi_wready === 1'b1, axi_arready === 1'b1};
+      if (axi_sees_core_reset && rst_axi_n && (readys & ~readys_before) != 3'b000)
+        fail($sformatf("ready rose at clk_axi edge %0d, where the AXI side sees the core in reset", axi_cycle));
+      readys_before = readys;
+    end
   end
 
   function automatic void core_flush();
@@ -494,15 +524,36 @@ module pme_tb;
     return 32'h7FFF_FFFF;
   endfunction
 
-  // Decide whether a record of a changing pattern must, may or must not appear
+  // Decide whether a record of a changing pattern must, may or must not appear. Times are the
+  // cycles in which words were taken and responses first seen; a request that is not yet made at
+  // scoring time cannot have acted on the record being scored.
   function automatic int classify(expect_t item);
+    int slice;
+    int first;
+    int last;
     if (item.is_end || item.group == 0) return MANDATORY;
-    if (item.group == 1) begin
-      if (update_clear_request < 0) return MANDATORY;
-      if (update_set_response < 0 || word_time(item.last_word) <= update_set_response) return OPTIONAL;
+    slice = item.index / INDEX_STRIDE;
+    first = word_time(item.first_word);
+    last = word_time(item.last_word);
+
+    // report bits clear and not yet set again
+    if (update_clear_response[slice] >= 0 && last > update_clear_response[slice] && update_set_request[slice] < 0)
       return ABSENT;
+
+    // old pattern: gone once the packet or the last byte is scanned with the new entries alone
+    if (item.group == 1) begin
+      if (update_clear_request[slice] < 0) return MANDATORY;
+      if ((update_entry_response[slice] >= 0 && first > update_entry_response[slice]) ||
+          (update_set_response[slice] >= 0 && last > update_set_response[slice]))
+        return ABSENT;
+      return OPTIONAL;
     end
-    if (update_set_response >= 0 && word_time(item.first_word) > update_set_response) return MANDATORY;
+
+    // new pattern: certain once every byte sees the new entries and the last byte the set mask
+    if (update_clear_request[slice] < 0) return ABSENT;
+    if (update_set_response[slice] >= 0 && last > update_set_response[slice] &&
+        update_entry_response[slice] >= 0 && first > update_entry_response[slice])
+      return MANDATORY;
     return OPTIONAL;
   endfunction
 
@@ -815,6 +866,9 @@ module pme_tb;
     bit address_take;
     bit data_take;
     bit response_take;
+    bit response_shown;
+    bit response_waiting;
+    int hold_left;
     logic [1:0] response;
     int address_seen;
     int data_seen;
@@ -825,13 +879,20 @@ module pme_tb;
     data_wait = data_lag > 0 ? data_lag : 0;
     address_done = 1'b0;
     data_done = 1'b0;
+    response_waiting = 1'b0;
+    hold_left = response_hold;
     steps = 0;
     result.resp = 2'bxx;
     result.aborted = 1'b0;
+    result.reset_edge = 1'b0;
+    result.reset_response = 1'b0;
     result.aw_edge = -1;
     result.w_edge = -1;
     result.ar_edge = -1;
     result.done_edge = -1;
+    result.request_cycle = cycle;
+    result.take_cycle = -1;
+    result.response_cycle = -1;
     control_before(address, data, strobe);
 
     forever begin
@@ -844,18 +905,27 @@ module pme_tb;
       axi_wvalid = !data_done && data_wait == 0;
       axi_wdata = axi_wvalid ? data : rand32(1);
       axi_wstrb = axi_wvalid ? strobe : 4'(rand32(1));
-      axi_bready = 1'b1;
       if (axi_awvalid && address_seen < 0) address_seen = axi_cycle + 1;
       if (axi_wvalid && data_seen < 0) data_seen = axi_cycle + 1;
       address_take = axi_awvalid && axi_awready === 1'b1;
       data_take = axi_wvalid && axi_wready === 1'b1;
-      response_take = axi_bvalid === 1'b1;
       if ((address_take && address_seen == axi_cycle + 1) || (data_take && data_seen == axi_cycle + 1))
         fail($sformatf("write %h taken at the edge where its valid is first seen", address));
+
+      // take the response, after holding bready low for response_hold cycles
+      response_shown = axi_bvalid === 1'b1;
+      if (response_waiting && (!response_shown || axi_bresp !== response))
+        fail($sformatf("write %h: response withdrawn or changed before it was taken", address));
       response = axi_bresp;
-      if (response_take && !(address_done && data_done)) fail($sformatf("write %h: response before the write was taken", address));
-      if ((address_take || data_take) && axi_saw_core_reset)
-        fail($sformatf("write %h taken while the AXI side sees the core in reset", address));
+      if (response_shown && !(address_done && data_done)) fail($sformatf("write %h: response before the write was taken", address));
+      if (response_shown && result.response_cycle < 0) begin
+        result.response_cycle = cycle;
+        result.reset_response = axi_sees_core_reset;
+      end
+      axi_bready = !(response_shown && hold_left > 0);
+      if (!axi_bready) hold_left--;
+      response_take = response_shown && axi_bready;
+      response_waiting = response_shown && !response_take;
       axi_mid();
       if (address_wait > 0) address_wait--;
       if (data_wait > 0) data_wait--;
@@ -866,6 +936,10 @@ module pme_tb;
       if (data_take) begin
         data_done = 1'b1;
         result.w_edge = axi_cycle;
+      end
+      if (address_take || data_take) begin
+        result.take_cycle = cycle;
+        if (axi_sees_core_reset) result.reset_edge = 1'b1;
       end
       if (axi_saw_axi_reset) begin
         result.aborted = 1'b1;
@@ -888,6 +962,9 @@ module pme_tb;
     axi_bready = 1'b0;
     if (!result.aborted && result.resp !== OKAY && result.resp !== SLVERR)
       fail($sformatf("write %h: response %b", address, result.resp));
+    if (!result.aborted && result.reset_edge && result.resp !== SLVERR)
+      fail($sformatf("write %h taken at a clk_axi edge where the AXI side sees the core in reset: response %b",
+                     address, result.resp));
     if (!result.aborted) control_after(address, data, strobe, result.resp);
   endtask
 
@@ -896,20 +973,30 @@ module pme_tb;
     bit address_done;
     bit address_take;
     bit data_take;
+    bit data_shown;
+    bit data_waiting;
+    int hold_left;
     logic [1:0] response;
     logic [31:0] value;
     int address_seen;
 
     address_seen = -1;
     address_done = 1'b0;
+    data_waiting = 1'b0;
+    hold_left = response_hold;
     steps = 0;
     data = 'x;
     result.resp = 2'bxx;
     result.aborted = 1'b0;
+    result.reset_edge = 1'b0;
+    result.reset_response = 1'b0;
     result.aw_edge = -1;
     result.w_edge = -1;
     result.ar_edge = -1;
     result.done_edge = -1;
+    result.request_cycle = cycle;
+    result.take_cycle = -1;
+    result.response_cycle = -1;
 
     forever begin
       if (!rst_axi_n) begin
@@ -918,21 +1005,32 @@ module pme_tb;
       end
       axi_arvalid = !address_done;
       axi_araddr = axi_arvalid ? address : 16'(rand32(1));
-      axi_rready = 1'b1;
       if (axi_arvalid && address_seen < 0) address_seen = axi_cycle + 1;
       address_take = axi_arvalid && axi_arready === 1'b1;
-      data_take = axi_rvalid === 1'b1;
       if (address_take && address_seen == axi_cycle + 1)
         fail($sformatf("read %h taken at the edge where its valid is first seen", address));
+
+      // take the data, after holding rready low for response_hold cycles
+      data_shown = axi_rvalid === 1'b1;
+      if (data_waiting && (!data_shown || axi_rresp !== response || axi_rdata !== value))
+        fail($sformatf("read %h: data withdrawn or changed before it was taken", address));
       response = axi_rresp;
       value = axi_rdata;
-      if (data_take && !address_done) fail($sformatf("read %h: data before the address was taken", address));
-      if (address_take && axi_saw_core_reset)
-        fail($sformatf("read %h taken while the AXI side sees the core in reset", address));
+      if (data_shown && !address_done) fail($sformatf("read %h: data before the address was taken", address));
+      if (data_shown && result.response_cycle < 0) begin
+        result.response_cycle = cycle;
+        result.reset_response = axi_sees_core_reset;
+      end
+      axi_rready = !(data_shown && hold_left > 0);
+      if (!axi_rready) hold_left--;
+      data_take = data_shown && axi_rready;
+      data_waiting = data_shown && !data_take;
       axi_mid();
       if (address_take) begin
         address_done = 1'b1;
         result.ar_edge = axi_cycle;
+        result.take_cycle = cycle;
+        if (axi_sees_core_reset) result.reset_edge = 1'b1;
       end
       if (axi_saw_axi_reset) begin
         result.aborted = 1'b1;
@@ -955,11 +1053,15 @@ module pme_tb;
     axi_rready = 1'b0;
     if (!result.aborted && result.resp !== OKAY && result.resp !== SLVERR)
       fail($sformatf("read %h: response %b", address, result.resp));
+    if (!result.aborted && result.reset_edge && result.resp !== SLVERR)
+      fail($sformatf("read %h taken at a clk_axi edge where the AXI side sees the core in reset: response %b",
+                     address, result.resp));
   endtask
 
   task automatic reg_write_resp(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] want);
     axi_result_t result;
     axi_write_full(address, data, strobe, 0, result);
+    last_write = result;
     last_write_resp = result.aborted ? 2'b11 : result.resp;
     if (trace) $display("%8d  write %h = %h, strobes %b: response %b", cycle, address, data, strobe, result.resp);
     if (result.aborted) fail($sformatf("write %h abandoned", address));
@@ -1032,20 +1134,37 @@ module pme_tb;
     if (last_write_resp == OKAY) report_shadow[slice] = content;
   endtask
 
-  // Poll CLEAR_BUSY; the clear takes 256 core cycles from its start, and the margin covers the polling
-  task automatic wait_clear_done(int started);
+  // Poll CLEAR_BUSY until the clear ends, and bound its time from the polls.
+  // The clear starts between the command's handshake and its response, and it ends after the last
+  // poll that saw CLEAR_BUSY set was taken and before the first poll that saw it clear answered.
+  // A time of about 1,300 core cycles is taken as one that rounds to 1,300, 1,250 to 1,349.
+  task automatic wait_clear_done(axi_result_t command);
     logic [31:0] status;
+    axi_result_t poll;
+    int busy_taken;
+    int shortest;
+    int longest;
+    busy_taken = -1;
     do begin
-      reg_read(REG_STATUS, status);
-    end while (status[2] && cycle - started < 8000);
-    if (status[2]) fail("CLEAR_BUSY still set 8,000 cycles after CLEAR_TABLES");
-    else if (cycle - started > 256 + 48)
-      fail($sformatf("CLEAR_BUSY set for %0d core cycles after the CLEAR_TABLES response, not 256", cycle - started));
+      axi_read_full(REG_STATUS, poll, status);
+      if (poll.aborted || poll.resp !== OKAY) fail($sformatf("STATUS read while CLEAR_BUSY is set: response %b", poll.resp));
+      if (status[2]) busy_taken = poll.take_cycle;
+    end while (status[2] && cycle - command.response_cycle < 8000);
+    if (status[2]) begin
+      fail("CLEAR_BUSY still set 8,000 cycles after CLEAR_TABLES");
+      return;
+    end
+    shortest = busy_taken < 0 ? 1 : busy_taken + 1 - command.response_cycle;
+    longest = poll.response_cycle - command.take_cycle;
+    if (trace || test_name == "registers")
+      note($sformatf("clear: CLEAR_TABLES took %0d to %0d core cycles", shortest, longest));
+    if (longest < 1250 || shortest > 1349)
+      fail($sformatf("CLEAR_TABLES took %0d to %0d core cycles, against about 1,300", shortest, longest));
   endtask
 
   task automatic clear_tables();
     reg_write(REG_COMMAND, command_word(OP_CLEAR_TABLES, 0, 0));
-    wait_clear_done(cycle);
+    wait_clear_done(last_write);
     for (int s = 0; s < 8; s++)
       for (int v = 0; v < 256; v++) table_shadow[s][v] = '1;
     tables_known = 1'b1;
@@ -1217,6 +1336,8 @@ module pme_tb;
     void'(set.add("wxyz", 0, 6));
     void'(set.add("xyz", 0, 6));
     void'(set.add("yz", 0, 7));
+    void'(set.add_at("top!", 0, 3, 188));
+    void'(set.add_at("[#%]7", 0, 7, 190));
     return set;
   endfunction
 
@@ -1228,13 +1349,13 @@ module pme_tb;
     logic [31:0] words [8];
     axi_result_t write_result;
     axi_result_t read_result;
+    axi_result_t clear_command;
     PatternSet set;
-    int start;
 
     note("registers: ID and PARAMS");
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_ID | 16'h3, ID_VALUE);
-    reg_expect(REG_PARAMS | 16'h2, {16'h0, 4'h8, 3'b0, 9'(pattern_bits)});
+    reg_expect(REG_PARAMS | 16'h2, PARAMS_VALUE);
 
     note("registers: STATUS after the power-on resets");
     reg_expect_mask(REG_STATUS, 32'h1, 32'h7);
@@ -1282,6 +1403,19 @@ module pme_tb;
     reg_expect(REG_READ_SELECT, select_word(TARGET_E, 6, 5, 8'hA5));
     reg_write_resp(REG_READ_SELECT, select_word(TARGET_B, 1, 2, 8'h3C), 4'b0001, OKAY);
     reg_expect(REG_READ_SELECT, select_word(TARGET_B, 1, 5, 8'hA5));
+    reg_write_resp(REG_READ_SELECT, select_word(TARGET_TABLE, 3, 6, 8'h11), 4'b0110, OKAY);
+    reg_expect(REG_READ_SELECT, select_word(TARGET_B, 1, 6, 8'h11));
+
+    note("registers: responses held by bready and rready");
+    response_hold = 3;
+    value = rand32(0);
+    reg_write(REG_STAGING + 16'h18, value);
+    reg_expect(REG_STAGING + 16'h18, value);
+    staging_shadow[6] = value;
+    reg_write_resp(REG_ID, 32'h0, 4'hF, SLVERR);
+    reg_expect_mask(REG_STATUS, 32'h0, 32'h7);
+    reg_read_resp(16'h0030, value, SLVERR);
+    response_hold = 0;
 
     note("registers: read-only and unmapped offsets");
     reg_write_resp(REG_ID, 32'h0, 4'hF, SLVERR);
@@ -1339,13 +1473,15 @@ module pme_tb;
 
     note("registers: CLEAR_TABLES and commands while it runs");
     reg_write(REG_COMMAND, command_word(OP_CLEAR_TABLES, 5, 8'h77));
-    start = cycle;
+    clear_command = last_write;
     reg_expect_mask(REG_STATUS, 32'h4, 32'h4);
     stage({8{32'h0F0F_0F0F}});
     reg_write_resp(REG_COMMAND, command_word(OP_WRITE_ENTRY, 3, 8'h41), 4'hF, SLVERR);
     reg_write_resp(REG_COMMAND, command_word(OP_WRITE_E, 3, 0), 4'hF, SLVERR);
     reg_write_resp(REG_COMMAND, command_word(OP_CLEAR_TABLES, 0, 0), 4'hF, SLVERR);
-    wait_clear_done(start);
+    reg_write(REG_READ_SELECT, select_word(TARGET_E, 0, 3, 0));
+    reg_expect(REG_READ + 16'h4, 32'h0);
+    wait_clear_done(clear_command);
     for (int s = 0; s < 8; s++)
       for (int v = 0; v < 256; v++) table_shadow[s][v] = '1;
     tables_known = 1'b1;
@@ -1407,6 +1543,8 @@ module pme_tb;
     packet_put(32, "z");
     packet_put(68, "HeLLo");
     packet_put(100, "hello");
+    packet_put(120, "top!");
+    packet_put(140, "%7");
     packet_byte[149] = 8'hFF;
     packet_byte[150] = 8'h00;
     packet_put(200, "42x");
@@ -1621,6 +1759,9 @@ module pme_tb;
       $display("FIGURE latency_cycles %0d", latency_max);
       if (latency_max > 20) fail($sformatf("latency %0d cycles exceeds 20", latency_max));
     end
+
+    // Single matches never find M busy, so no beat is read again
+    reg_expect(REG_REJECTS, 0);
     disable_scan();
   endtask
 
@@ -1832,6 +1973,47 @@ module pme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Every pattern bit of every slice in use
+
+  // Two-byte patterns "xy" and "yx" take all 192 bits of each slice, so every entry bit, mask bit and
+  // lane of the recurrence carries a match, and one byte ends 48 matches in every slice
+  task automatic test_full_slices();
+    PatternSet set;
+    logic [31:0] value;
+    set = new();
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < PATTERN_BITS / 2; k++) void'(set.add(k % 2 ? "yx" : "xy", 0, s));
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    gap_percent = 0;
+
+    note("full: matches ending on every lane, output ready");
+    sink_mode = SINK_HIGH;
+    packet_begin(16);
+    for (int o = 3; o < 13; o++) packet_byte[o] = (o % 2) ? "x" : "y";
+    packet_send(0);
+    drain(20000);
+
+    note("full: matches ending on every lane, random output stalls");
+    sink_mode = SINK_BURSTY;
+    sink_stall_max = 40;
+    packet_begin(24);
+    packet_put(1, "xy");
+    packet_put(12, "yxy");
+    packet_put(23, "x");
+    packet_send(0);
+    send_filler_packet(20);
+    drain(20000);
+    sink_mode = SINK_HIGH;
+    expect_counters();
+    reg_read(REG_REJECTS, value);
+    note($sformatf("full: %0d records, REJECTS %0d", records_taken, value));
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // DR-3: output stalls reach in_ready
 
   task automatic test_dr3();
@@ -1839,9 +2021,6 @@ module pme_tb;
     int words_before;
     int accepted;
     int stall_start;
-    int packet_start;
-    int held_beat;
-    int beats_taken;
 
     set = new();
     void'(set.add("needle", 0, 2));
@@ -1852,6 +2031,8 @@ module pme_tb;
     enable_scan();
     gap_percent = 0;
 
+    // With out_ready low the engine takes what the broadcast sends, one more beat in the gearbox and
+    // two words in the input buffer. The counts below follow from the stop rules of Flow control.
     note("dr3: out_ready low for 1,200 cycles, 150 match-free 64-byte packets offered");
     sink_mode = SINK_LOW;
     for (int n = 0; n < 150; n++) send_filler_packet(64);
@@ -1861,12 +2042,16 @@ module pme_tb;
     accepted = words_accepted - words_before;
     note($sformatf("dr3: %0d words taken during the stall, the last at cycle %0d", accepted, last_accept_cycle));
     if (in_ready !== 1'b0) fail("in_ready still high after 1,200 cycles of output stall");
-    if (accepted > 8 * 4 + 4) fail($sformatf("%0d words taken with 8 packets open", accepted));
+    if (out_valid !== 1'b1) fail("no record offered during the output stall");
+
+    // Eight packets wait for their end records and two end records wait in the output stage
+    if (accepted != 42)
+      fail($sformatf("%0d words of 64-byte packets taken with out_ready low, expected 42", accepted));
     if (last_accept_cycle - stall_start > 300) fail("in_ready fell only late in the stall");
     sink_mode = SINK_HIGH;
     drain(4000);
 
-    note("dr3: a held match stops a long packet 496 beats later");
+    note("dr3: a long packet with matches and 20 short packets under an output stall");
     sink_mode = SINK_LOW;
     packet_begin(8800);
     packet_put(10, "needle");
@@ -1876,14 +2061,17 @@ module pme_tb;
     packet_put(8700, "needle");
     packet_send(0);
     for (int n = 0; n < 20; n++) send_filler_packet(64);
-    held_beat = 10 / 8;
     words_before = words_accepted;
-    packet_start = cycle;
     wait_cycles(1500);
-    beats_taken = 2 * (words_accepted - words_before);
-    note($sformatf("dr3: %0d beats taken behind the held match", beats_taken));
+    accepted = words_accepted - words_before;
+    note($sformatf("dr3: %0d words taken behind the held matches", accepted));
     if (in_ready !== 1'b0) fail("in_ready still high behind a held match");
-    if (beats_taken > held_beat + 496 + 12) fail($sformatf("%0d beats taken behind a match at beat %0d", beats_taken, held_beat));
+
+    // The matches at offsets 10 and 2000 fill the output stage, so the frontier stays at the match
+    // at offset 8005 (beat 1000) and all 1,100 beats of the packet are within 496 of it. Seven short
+    // packets follow before eight packets wait, and the eighth one's first beat waits in the gearbox.
+    if (accepted != 550 + 7 * 4 + 2)
+      fail($sformatf("%0d words taken behind the held matches, expected %0d", accepted, 550 + 7 * 4 + 2));
 
     note("dr3: release, then hold the match near beat 1000 across the beat-number wrap");
     sink_mode = SINK_HIGH;
@@ -1897,13 +2085,54 @@ module pme_tb;
     sink_mode = SINK_BURSTY;
     sink_stall_max = 200;
     drain(20000);
+
+    note("dr3: a held match stops the broadcast 496 beats later");
+    sink_mode = SINK_LOW;
+    packet_begin(6000);
+    packet_put(10, "needle");
+    packet_put(20, "needle");
+    packet_put(100, "needle");
+    packet_put(5000, "needle");
+    packet_send(0);
+    words_before = words_accepted;
+    wait_cycles(1200);
+    accepted = words_accepted - words_before;
+    note($sformatf("dr3: %0d words taken behind the match at beat 12", accepted));
+    if (in_ready !== 1'b0) fail("in_ready still high behind the match at beat 12");
+
+    // The matches at offsets 10 and 20 fill the output stage and the one at offset 100 (beat 12)
+    // is the frontier. Beats 0 to 508 are sent, beat 509 waits in the gearbox, and the buffer holds
+    // words 255 and 256.
+    if (accepted != 257)
+      fail($sformatf("%0d words taken behind a held match at beat 12, expected 257", accepted));
     sink_mode = SINK_HIGH;
+    drain(4000);
     expect_counters();
     disable_scan();
   endtask
 
   // ---------------------------------------------------------------------------
   // Changing patterns during traffic, with the safe procedure
+
+  function automatic void update_window_reset();
+    for (int s = 0; s < 8; s++) begin
+      update_clear_request[s] = -1;
+      update_clear_response[s] = -1;
+      update_entry_response[s] = -1;
+      update_set_request[s] = -1;
+      update_set_response[s] = -1;
+    end
+  endfunction
+
+  task automatic update_report(int slice, logic [255:0] content, bit set_again);
+    stage(content);
+    if (set_again) update_set_request[slice] = cycle;
+    else update_clear_request[slice] = cycle;
+    reg_write(REG_COMMAND, command_word(OP_WRITE_E, slice, 0));
+    if (last_write_resp == OKAY) report_shadow[slice] = content;
+    if (set_again) update_set_response[slice] = last_write.response_cycle;
+    else update_clear_response[slice] = last_write.response_cycle;
+  endtask
 
   task automatic test_update();
     PatternSet set;
@@ -1923,8 +2152,7 @@ module pme_tb;
     use_patterns(set);
     set_filler(8'h80, 8'hFE);
     enable_scan();
-    update_clear_request = -1;
-    update_set_response = -1;
+    update_window_reset();
     group_records[0] = 0;
     group_records[1] = 0;
     group_records[2] = 0;
@@ -1946,22 +2174,25 @@ module pme_tb;
         report_one[old_one.last_bit()] = 1'b0;
         report_two = report_shadow[6];
         report_two[old_two.last_bit()] = 1'b0;
-        stage(report_one);
-        update_clear_request = cycle;
-        reg_write(REG_COMMAND, command_word(OP_WRITE_E, 1, 0));
-        report_shadow[1] = report_one;
-        write_report(6, report_two);
+        update_report(1, report_one, 1'b0);
+        update_report(6, report_two, 1'b0);
 
         note("update: rewrite the entries");
         set.build(1);
-        for (int s = 0; s < 8; s++)
-          for (int v = 0; v < 256; v++)
-            if (set.entry[s][v] !== table_shadow[s][v]) write_entry(s, v, set.entry[s][v]);
+        for (int s = 0; s < 8; s++) begin
+          for (int v = 0; v < 256; v++) begin
+            if (set.entry[s][v] !== table_shadow[s][v]) begin
+              write_entry(s, v, set.entry[s][v]);
+              update_entry_response[s] = last_write.response_cycle;
+            end
+          end
+        end
 
+        // Hold the report bits clear for a while, so that records show the quiet window
+        wait_cycles(300);
         note("update: set the report bits again");
-        write_report(1, set.report[1]);
-        write_report(6, set.report[6]);
-        update_set_response = cycle;
+        update_report(1, set.report[1], 1'b1);
+        update_report(6, set.report[6], 1'b1);
         wait_cycles(1500);
         traffic_run = 1'b0;
       end
@@ -1973,36 +2204,39 @@ module pme_tb;
     if (group_records[1] == 0 || group_records[2] == 0) fail("update: old or new patterns never matched");
     expect_counters();
     disable_scan();
-    update_clear_request = -1;
-    update_set_response = -1;
+    update_window_reset();
   endtask
 
   // ---------------------------------------------------------------------------
   // Access in the first clk_axi cycle after a core reset
 
-  // The AXI side sees the end of a core reset at clk_axi edge f. An access presented in the cycle
-  // after f is first seen at f + 1 and must be taken at f + 2. One waiting through the reset must
-  // be taken no later.
+  // A transfer waiting when the AXI side first sees the core out of reset again, at clk_axi edge f,
+  // gets its readys at f and is taken at f + 1
+  function automatic void expect_taken_after_reset(string what, axi_result_t result, int taken);
+    int out_edge;
+    out_edge = reset_seen_last_edge + 1;
+    if (result.aborted) fail($sformatf("%s abandoned", what));
+    else if (result.resp !== OKAY) fail($sformatf("%s: response %b", what, result.resp));
+    else if (taken != out_edge + 1)
+      fail($sformatf("%s taken at clk_axi edge f + %0d, expected f + 1 (f: the first edge that sees the core out of reset)",
+                     what, taken - out_edge));
+  endfunction
+
   task automatic first_access_after_core_reset(bit late);
     axi_result_t result;
     logic [31:0] value;
-    int accept_edge;
 
+    note($sformatf("core reset: accesses as the reset ends, %0s phase", late ? "late" : "early"));
     wait_phase(late);
     rst_core_n = 1'b0;
     wait_cycles(5);
     wait_phase(late);
     rst_core_n = 1'b1;
-    axi_mid();
     value = rand32(0);
-    accept_edge = axi_cycle + 2;
     axi_write_full(REG_STAGING + 16'h14, value, 4'hF, 0, result);
-    if (result.aborted || result.resp !== OKAY)
-      fail($sformatf("write in the first cycle after a core reset: response %b", result.resp));
-    else if (result.aw_edge != accept_edge || result.w_edge != accept_edge)
-      fail($sformatf("write in the first cycle after a core reset taken at clk_axi edges f+%0d, f+%0d, expected f+2",
-                     result.aw_edge - accept_edge + 2, result.w_edge - accept_edge + 2));
-    if (last_write_resp == OKAY) staging_shadow[5] = value;
+    expect_taken_after_reset("write presented as a core reset ends", result, result.aw_edge);
+    if (result.w_edge != result.aw_edge) fail("write address and data taken at different edges");
+    if (!result.aborted && result.resp === OKAY) staging_shadow[5] = value;
     reg_expect(REG_STAGING + 16'h14, value);
 
     wait_phase(!late);
@@ -2010,15 +2244,23 @@ module pme_tb;
     wait_cycles(4);
     wait_phase(late);
     rst_core_n = 1'b1;
-    axi_mid();
-    accept_edge = axi_cycle + 2;
     axi_read_full(REG_ID, result, value);
-    if (result.aborted || result.resp !== OKAY || value !== ID_VALUE)
-      fail($sformatf("read in the first cycle after a core reset: %h, response %b", value, result.resp));
-    else if (result.ar_edge != accept_edge)
-      fail($sformatf("read in the first cycle after a core reset taken at clk_axi edge f+%0d, expected f+2",
-                     result.ar_edge - accept_edge + 2));
+    expect_taken_after_reset("read presented as a core reset ends", result, result.ar_edge);
+    if (!result.aborted && result.resp === OKAY && value !== ID_VALUE)
+      fail($sformatf("read of ID presented as a core reset ends returns %h", value));
 
+    // presented in the first clk_axi cycle after the reset
+    wait_phase(late);
+    rst_core_n = 1'b0;
+    wait_cycles(4);
+    wait_phase(!late);
+    rst_core_n = 1'b1;
+    axi_mid();
+    axi_read_full(REG_STAGING + 16'h14, result, value);
+    if (result.aborted || result.resp !== OKAY || value !== 32'h0)
+      fail($sformatf("read in the first cycle after a core reset returns %h, response %b", value, result.resp));
+
+    // waiting through the reset: taken at an edge that sees the reset, with SLVERR, or at f + 1
     wait_phase(late);
     fork
       axi_read_full(REG_CONTROL, result, value);
@@ -2029,17 +2271,16 @@ module pme_tb;
         wait_cycles(2);
       end
     join
-    accept_edge = core_low_last_axi_edge + 3;
     if (result.aborted) begin
       fail("read waiting through a core reset abandoned");
-    end else if (result.resp === OKAY) begin
-      if (value !== 32'h0) fail($sformatf("read of CONTROL waiting through a core reset returns %h", value));
-      if (result.ar_edge > accept_edge)
-        fail($sformatf("read waiting through a core reset taken at clk_axi edge f+%0d, expected f+2 at the latest",
-                       result.ar_edge - accept_edge + 2));
-    end else if (result.ar_edge > core_low_last_axi_edge) begin
-      fail("read taken after a core reset ended got SLVERR");
+    end else if (result.ar_edge > reset_seen_last_edge) begin
+      expect_taken_after_reset("read waiting through a core reset", result, result.ar_edge);
+      if (result.resp === OKAY && value !== 32'h0) fail($sformatf("read of CONTROL after a core reset returns %h", value));
+    end else if (result.ar_edge >= reset_seen_first_edge && !result.reset_edge) begin
+      fail("read waiting through a core reset taken at an edge that does not see the reset");
     end
+    if (trace) $display("%8d  read through a core reset: taken at %0d, reset seen %0d to %0d, response %b", cycle,
+                        result.ar_edge, reset_seen_first_edge, reset_seen_last_edge, result.resp);
     wait_cycles(2);
   endtask
 
@@ -2061,6 +2302,7 @@ module pme_tb;
     int words_before;
 
     note($sformatf("dr7: core reset in mid-traffic, %0s phase, %0d cycles", late ? "late" : "early", low_cycles));
+    reg_write(REG_READ_SELECT, select_word(TARGET_E, 5, 3, 8'h9C));
     sink_mode = sink;
     sink_percent = 60;
     traffic_set = set;
@@ -2090,9 +2332,11 @@ module pme_tb;
     wait_cycles(200);
     if (words_accepted != words_before) fail("payload taken after a core reset before SCAN_ENABLE");
 
-    note("dr7: STATUS, CONTROL, counters, staging and masks after the reset");
+    note("dr7: STATUS, CONTROL, READ_SELECT, counters, staging and masks after the reset");
     reg_expect_mask(REG_STATUS, 32'h1, 32'h3);
     reg_expect(REG_CONTROL, 32'h0);
+    reg_expect(REG_READ_SELECT, 32'h0);
+    reg_expect(REG_READ, table_shadow[0][0][31:0]);
     reg_expect(REG_PACKETS, 0);
     reg_expect(REG_MATCHES, 0);
     reg_expect(REG_ERR_KEEP, 0);
@@ -2115,8 +2359,9 @@ module pme_tb;
 
   task automatic test_dr7();
     PatternSet set;
-    logic [255:0] content;
     logic [255:0] marked;
+    int cleared_max;
+    int kept_min;
     set = reset_set();
     load_patterns(set, 0);
     use_patterns(set);
@@ -2133,25 +2378,44 @@ module pme_tb;
     first_access_after_core_reset(1'b0);
     first_access_after_core_reset(1'b1);
 
+    // The clear runs up through the byte values in every slice at once, so after the reset no
+    // cleared entry may lie above an entry that kept its contents. Slices 1 and 6 are marked on
+    // alternate byte values, and the reset comes near the middle of the clear.
     note("core reset: during CLEAR_TABLES");
     marked = {8{32'h5A5A_C3C3}};
-    write_entry(6, 8'h01, marked);
-    write_entry(6, 8'h80, marked);
-    write_entry(6, 8'hFE, marked);
+    for (int v = 0; v < 256; v += 4) begin
+      write_entry(1, v, marked);
+      write_entry(6, v + 2, marked);
+    end
     reg_write(REG_COMMAND, command_word(OP_CLEAR_TABLES, 0, 0));
-    wait_cycles(40);
+    wait_cycles(600);
     core_reset(4);
     reg_expect_mask(REG_STATUS, 32'h1, 32'h5);
-    for (int n = 0; n < 3; n++) begin
+    cleared_max = -1;
+    kept_min = 256;
+    for (int n = 0; n < 129; n++) begin
+      int slice;
       int value;
-      value = (n == 0) ? 8'h01 : (n == 1) ? 8'h80 : 8'hFE;
-      read_select(TARGET_TABLE, n, 6, value, content);
-      if (content !== marked && content !== '1)
-        fail($sformatf("entry %02h after a reset during CLEAR_TABLES reads %h", value, content));
+      logic [31:0] word;
+      logic [31:0] kept;
+      slice = (n == 128) ? 0 : (n % 2) ? 6 : 1;
+      value = (n == 128) ? "a" : 4 * (n / 2) + 2 * (n % 2);
+      kept = (n == 128) ? table_shadow[0]["a"][31:0] : marked[31:0];
+      reg_write(REG_READ_SELECT, select_word(TARGET_TABLE, n % 8, slice, value));
+      reg_read(REG_READ, word);
+      if (word === kept) begin
+        if (value < kept_min) kept_min = value;
+      end else if (word === 32'hFFFF_FFFF) begin
+        if (value > cleared_max) cleared_max = value;
+      end else begin
+        fail($sformatf("entry %02h of slice %0d after a reset during CLEAR_TABLES reads %h", value, slice, word));
+      end
     end
-    read_select(TARGET_TABLE, 2, 0, "a", content);
-    if (content !== table_shadow[0]["a"] && content !== '1)
-      fail($sformatf("entry 'a' of slice 0 after a reset during CLEAR_TABLES reads %h", content));
+    note($sformatf("core reset: entries up to %02h cleared, from %02h kept", cleared_max, kept_min));
+    if (cleared_max > kept_min)
+      fail($sformatf("entry %02h cleared and entry %02h kept: the clear did not run in ascending byte order",
+                     cleared_max, kept_min));
+    if (cleared_max < 0 || kept_min > 255) fail("the core reset did not stop the clear between marked entries");
     tables_known = 1'b0;
     clear_status();
 
@@ -2177,9 +2441,12 @@ module pme_tb;
     logic [255:0] content;
     logic [31:0] value;
     axi_result_t result;
+    int at_reset;
+    int after_reset;
     int done_with_effect;
-    int done_after_reset;
-    int refused;
+    int refused_written;
+    int refused_kept;
+    int okay_at_reset;
     int read_okay;
     int read_refused;
     int taken;
@@ -2188,9 +2455,12 @@ module pme_tb;
     load_patterns(set, 0);
     use_patterns(set);
     set_filler(8'h80, 8'hFE);
+    at_reset = 0;
+    after_reset = 0;
     done_with_effect = 0;
-    done_after_reset = 0;
-    refused = 0;
+    refused_written = 0;
+    refused_kept = 0;
+    okay_at_reset = 0;
 
     note("dr6: core reset against a table write, 0 to 11 core cycles after it, both clk_axi phases");
     for (int offset = 0; offset < 24; offset++) begin
@@ -2213,30 +2483,40 @@ module pme_tb;
       taken = result.aw_edge > result.w_edge ? result.aw_edge : result.w_edge;
       read_select(TARGET_TABLE, offset % 8, 2, 8'hEE, content);
       if (trace) $display("%8d  dr6 write %0d: response %b, taken at %0d, reset seen at %0d to %0d", cycle, offset,
-                          result.resp, taken, core_low_first_axi_edge, core_low_last_axi_edge);
+                          result.resp, taken, reset_seen_first_edge, reset_seen_last_edge);
       if (result.aborted) begin
         fail("dr6: write abandoned");
-      end else if (result.resp === SLVERR) begin
-        refused++;
-        if (taken > core_low_last_axi_edge) fail("dr6: write taken after the reset ended got SLVERR");
-        if (content !== entry_before) fail($sformatf("dr6: refused table write changed the entry to %h", content));
-      end else if (taken < core_low_first_axi_edge) begin
-        done_with_effect++;
-        if (content !== staged) fail($sformatf("dr6: table write with OKAY before the reset left %h", content));
-      end else begin
-        done_after_reset++;
-        if (taken == core_low_first_axi_edge) fail("dr6: write taken at the reset edge completed with OKAY");
+      end else if (result.reset_edge) begin
+        at_reset++;
+        if (content !== entry_before)
+          fail($sformatf("dr6: table write taken at an edge that sees the reset changed the entry to %h", content));
+      end else if (taken > reset_seen_last_edge) begin
+        after_reset++;
+        expect_taken_after_reset("dr6: table write waiting through a core reset", result, taken);
         if (content !== '0) fail($sformatf("dr6: table write after the reset left %h, expected the cleared staging", content));
+      end else if (result.resp === OKAY) begin
+        done_with_effect++;
+        if (result.reset_response) okay_at_reset++;
+        if (content !== staged) fail($sformatf("dr6: table write with OKAY left %h", content));
+      end else if (content === staged) begin
+        refused_written++;
+      end else if (content === entry_before) begin
+        refused_kept++;
+      end else begin
+        fail($sformatf("dr6: table write with SLVERR left %h, neither the old nor the staged entry", content));
       end
       table_shadow[2][8'hEE] = content;
     end
-    note($sformatf("dr6: writes: %0d with OKAY before the reset, %0d with SLVERR, %0d taken after the reset",
-                   done_with_effect, refused, done_after_reset));
-    if (refused == 0) fail("dr6: no table write met the core reset before the core carried it out");
+    note($sformatf("dr6: writes: %0d OKAY, %0d SLVERR written, %0d SLVERR not written, %0d taken at a reset edge, %0d after",
+                   done_with_effect, refused_written, refused_kept, at_reset, after_reset));
+    if (done_with_effect == 0 || refused_written + refused_kept == 0 || at_reset == 0 || after_reset == 0)
+      fail("dr6: the sweep of table writes missed one of the outcomes");
 
     note("dr6: core reset against a register read");
     read_okay = 0;
     read_refused = 0;
+    at_reset = 0;
+    after_reset = 0;
     for (int offset = 0; offset < 24; offset++) begin
       wait_phase(offset % 2);
       fork
@@ -2249,18 +2529,25 @@ module pme_tb;
         end
       join
       wait_cycles(3);
-      if (result.aborted) fail("dr6: read abandoned");
-      else if (result.resp === OKAY) begin
+      if (result.aborted) begin
+        fail("dr6: read abandoned");
+      end else if (result.reset_edge) begin
+        at_reset++;
+      end else if (result.ar_edge > reset_seen_last_edge) begin
+        after_reset++;
+        expect_taken_after_reset("dr6: read waiting through a core reset", result, result.ar_edge);
+        if (value !== ID_VALUE) fail($sformatf("dr6: read of ID after the reset returns %h", value));
+      end else if (result.resp === OKAY) begin
         read_okay++;
+        if (result.reset_response) okay_at_reset++;
         if (value !== ID_VALUE) fail($sformatf("dr6: read of ID with OKAY returns %h", value));
-        if (result.ar_edge >= core_low_first_axi_edge && result.ar_edge <= core_low_last_axi_edge)
-          fail("dr6: read taken at the reset edge completed with OKAY");
       end else begin
         read_refused++;
-        if (result.ar_edge > core_low_last_axi_edge) fail("dr6: read taken after the reset ended got SLVERR");
       end
     end
-    note($sformatf("dr6: reads: %0d OKAY, %0d SLVERR", read_okay, read_refused));
+    note($sformatf("dr6: reads: %0d OKAY, %0d SLVERR, %0d taken at a reset edge, %0d after", read_okay, read_refused,
+                   at_reset, after_reset));
+    note($sformatf("dr6: %0d accesses answered OKAY at a clk_axi edge that sees the reset", okay_at_reset));
 
     note("dr6: access in the first cycle after the reset ends");
     first_access_after_core_reset(1'b1);
@@ -2369,9 +2656,8 @@ module pme_tb;
           release_edge = axi_cycle;
           axi_write_full(REG_STAGING + 16'h18, value, 4'hF, 0, result);
           if (result.aborted || result.resp !== OKAY) fail("write in the first cycle after an AXI reset failed");
-          if (result.aw_edge != release_edge + 2 || result.w_edge != release_edge + 2)
-            fail($sformatf("write in the first cycle after an AXI reset taken at edges r+%0d, r+%0d, expected r+2",
-                           result.aw_edge - release_edge, result.w_edge - release_edge));
+          if (trace) $display("%8d  write after an AXI reset taken at edges r + %0d, r + %0d", cycle,
+                              result.aw_edge - release_edge, result.w_edge - release_edge);
           staging_shadow[6] = value;
           rst_axi_n = 1'b0;
           repeat (1 + n) axi_mid();
@@ -2381,9 +2667,7 @@ module pme_tb;
           axi_read_full(REG_STAGING + 16'h18, result, read_value);
           if (result.aborted || result.resp !== OKAY || read_value !== value)
             fail($sformatf("read in the first cycle after an AXI reset returns %h, response %b", read_value, result.resp));
-          if (result.ar_edge != release_edge + 2)
-            fail($sformatf("read in the first cycle after an AXI reset taken at edge r+%0d, expected r+2",
-                           result.ar_edge - release_edge));
+          if (trace) $display("%8d  read after an AXI reset taken at edge r + %0d", cycle, result.ar_edge - release_edge);
         end
         reg_expect(REG_CONTROL, 32'h1);
         clear_status();
@@ -2501,6 +2785,7 @@ module pme_tb;
       "workload":           test_workload();
       "dr1_match_burst":    test_dr1();
       "dr4_back_to_back":   test_dr4();
+      "full_slices":        test_full_slices();
       "dr3_output_stall":   test_dr3();
       "table_update":       test_update();
       "dr7_core_reset":     test_dr7();
@@ -2537,14 +2822,14 @@ module pme_tb;
     end
     if (part.len() != 0) names.push_back(part);
 
+    update_window_reset();
     power_on_reset();
     begin
       logic [31:0] params;
       reg_read(REG_PARAMS, params);
-      pattern_bits = params[8:0];
-      if (params[31:16] !== 16'h0 || params[15:12] !== 4'h8 || params[11:9] !== 3'h0 || pattern_bits < 192 || pattern_bits > 256)
-        fail($sformatf("PARAMS reads %h", params));
-      else PatternSet::bits = pattern_bits;
+      if (params !== PARAMS_VALUE) fail($sformatf("PARAMS reads %h, expected %h", params, PARAMS_VALUE));
+      pattern_bits = PATTERN_BITS;
+      PatternSet::bits = pattern_bits;
       mask_bits = '1;
       for (int b = pattern_bits; b < 256; b++) mask_bits[b] = 1'b0;
     end

@@ -31,7 +31,7 @@ package pme_tb_patterns;
   // Pattern set and the table contents that it compiles to
   class PatternSet;
     // pattern bits of each slice, as PARAMS reports them
-    static int bits = 256;
+    static int bits = 192;
 
     Pattern pattern[$];
     int next_bit[SLICES];
@@ -136,6 +136,22 @@ package pme_tb_patterns;
         $fatal(1, "pattern '%s' does not fit in slice %0d", text, slice);
       p.low_bit = next_bit[slice];
       next_bit[slice] += p.size();
+      pattern.push_back(p);
+      return p;
+    endfunction
+
+    // Place a pattern from a given bit upward; later patterns of the slice go above it
+    function Pattern add_at(string text, bit nocase, int slice, int low_bit);
+      Pattern p;
+      p = new();
+      p.text = text;
+      p.position = parse(text, nocase);
+      p.slice = slice;
+      p.group = 0;
+      if (p.size() == 0 || low_bit < next_bit[slice] || low_bit + p.size() > bits)
+        $fatal(1, "pattern '%s' does not fit at bit %0d of slice %0d", text, low_bit, slice);
+      p.low_bit = low_bit;
+      next_bit[slice] = low_bit + p.size();
       pattern.push_back(p);
       return p;
     endfunction
