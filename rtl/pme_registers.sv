@@ -446,9 +446,11 @@ module pme_registers #(
     if (!reset_n) begin
       staging <= 256'd0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (request_strobe[b]) begin
-          staging[32 * word_select + 8 * b +: 8] <= request_wdata[8 * b +: 8];
+      for (int w = 0; w < 8; w++) begin
+        for (int b = 0; b < 4; b++) begin
+          if ((word_select == 3'(w)) & request_strobe[b]) begin
+            staging[32 * w + 8 * b +: 8] <= request_wdata[8 * b +: 8];
+          end
         end
       end
     end
