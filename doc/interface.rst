@@ -452,8 +452,8 @@ least two whole ``clk_axi`` cycles (four ``clk_core`` cycles). Hold
        their contents, with the entry at that value in either state; run
        the clear again.
    * - Core reset during an AXI transfer
-     - An access whose done the AXI side saw before it saw the reset
-       completes with OKAY, and its effect stays where the reset does not
+     - An access whose done the AXI side sees at or before the edge at
+       which it first sees the reset completes with OKAY, and its effect stays where the reset does not
        clear it (a table entry). Any other access completes with SLVERR.
        Registers and masks are cleared by the reset anyway, but a
        ``WRITE_ENTRY`` that had already reached its slice may or may not

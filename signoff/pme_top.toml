@@ -46,9 +46,11 @@ module = "pme_axi_slave"
 text = ["default: begin"]
 reason = "no input leads to one of the two unused state codes"
 
+# The access state machine's default item is named by its line, because the command decoder's
+# default item above it reads the same and is reached by every CLEAR_TABLES
 [[coverage.exclude]]
 module = "pme_registers"
-text = ["default: begin"]
+text = ["rtl/pme_registers.sv:368"]
 reason = "no input leads to the unused access state code"
 
 [[coverage.exclude]]

@@ -48,9 +48,12 @@ step eqcheck-slice make eqcheck-slice-placed
 # Floorplan and scan targets, and the check's own self-test
 step floorplan-slice make check-floorplan-slice check-floorplan-selftest
 
+# Scan shift through every chain of the placed slice, and the check's own self-test
+step scan-slice make scan-shift-slice scan-shift-selftest
+
 # Constraints and taps at every level
 step early-slice signoff run signoff/pme_slice.toml -j "$jobs" --early build/pme_slice/place.def --out "$log_dir/signoff-early-slice"
-step early-top signoff run signoff/pme_top.toml -j "$jobs" --early build/pme_top/synth.v --out "$log_dir/signoff-early-top"
+step early-top bash -c "make synth-top && signoff run signoff/pme_top.toml -j $jobs --early build/pme_top/synth.v --out $log_dir/signoff-early-top"
 
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"
