@@ -47,8 +47,8 @@ pin, and the netlist read from the DEF takes a net of a port's name for the
 port (runs/pnr-top-04). The flow is mended and the names are right in a
 renamed copy of the DEF, but neither was run through sign-off. The unread
 inputs are the byte address bits of the register port, which the RTL does
-not read for its word registers; they want an ``[[allow]]`` entry with that
-reason.
+not read for its word registers; the configuration now lists them under
+``[[allow]]`` with that reason.
 
 Function
 --------
@@ -85,3 +85,11 @@ crossings, goals, levels and record had not reported. Until they
 do, the flow's own figures stand in (runs/pnr-top-04): setup -106.9 ps at
 SS on 43 ends, hold +5.2 ps, no router marker, no slew, capacitance or
 fanout violation at SS and FF.
+
+End of the run
+--------------
+
+The run stopped at about 03:05 UTC, before it wrote ``report.json``, when the
+session that had started it ended. The timing, layout and deck checks of the
+top were therefore not reported by any whole run, and their rows in
+``signoff/pending`` say so.
