@@ -27,3 +27,11 @@ flat_shift_slow_setup_wns_ps,5111.8,0,pme_top,2026-12-19T23:57Z,"build/checks/fl
 flat_shift_slow_setup_tns_ps,0.0,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
 flat_shift_slow_hold_wns_ps,0.2,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
 flat_shift_slow_hold_tns_ps,0.0,0,pme_top,2026-12-19T23:57Z,"build/checks/flat/pme_top_placed.v build/checks/flat/pme_slice_placed.v, estimated parasitics"
+scan_chains_failed,0,0,pme_slice,2026-12-20T03:10Z,build/pme_slice/final/pme_slice.v
+scan_flops_shifted,4044,4044,pme_slice,2026-12-20T03:10Z,build/pme_slice/final/pme_slice.v
+scan_chains_failed,0,0,pme_top,2026-12-20T03:10Z,build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v
+scan_flops_shifted,35705,35705,pme_top,2026-12-20T03:10Z,build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v
+vt_slvt_pct,41.3,32,pme_slice,2026-12-20T03:10Z,build/pme_slice/final/pme_slice.v
+vt_banned_cells,0,0,pme_slice,2026-12-20T03:10Z,build/pme_slice/final/pme_slice.v
+vt_slvt_pct,15.4,32,pme_top,2026-12-20T03:10Z,build/pme_top/final/pme_top.v
+vt_banned_cells,0,0,pme_top,2026-12-20T03:10Z,build/pme_top/final/pme_top.v
