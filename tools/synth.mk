@@ -130,3 +130,14 @@ eqcheck_placed = rm -rf $(PLACED_EQCHECK_DIR) && mkdir -p $(PLACED_EQCHECK_DIR)/
 eqcheck-slice-placed: place-slice
 	$(call stage,build/pme_slice/eqcheck_placed.stamp,$(PLACED_EQCHECK_INPUTS),$(EQCHECK_VERSION) $(synth_settings) $(EQCHECK_WALL_S) $(EQCHECK_THREADS),\
 	$(PLACED_EQCHECK_DIR)/report.json,$(eqcheck_placed))
+
+# The team's tools must be on the path, since a missing one must fail the checks
+.PHONY: tools-present equivalence-slice-placed
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
+	  echo "found $$tool: $$(command -v $$tool)"; \
+	done
+
+# A name for the placed slice's equivalence that the rest of the project can use
+equivalence-slice-placed: eqcheck-slice-placed
