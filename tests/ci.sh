@@ -28,7 +28,7 @@ step() {
 }
 
 # Check that the installed tools are there, since a missing one must fail
-step tools bash -c 'for tool in signoff verilator openroad yosys gatesyn laypnr eqcheck poppy python3; do command -v $tool || { echo "missing: $tool"; exit 1; }; done'
+step tools bash -c 'for tool in signoff verilator openroad yosys python3; do command -v $tool || { echo "missing: $tool"; exit 1; }; done && make tools-present'
 
 # Reference model against a plain search
 step model python3 model/pme_model.py check
@@ -43,7 +43,7 @@ step xprop make xprop xprop-selftest
 step place-slice make place-slice
 
 # Placed slice netlist against the RTL
-step eqcheck-slice make eqcheck-slice-placed
+step equivalence-slice make equivalence-slice-placed
 
 # Floorplan and scan targets, and the check's own self-test
 step floorplan-slice make check-floorplan-slice check-floorplan-selftest
