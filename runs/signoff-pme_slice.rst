@@ -85,3 +85,13 @@ Figures
    clock_latency_ns 0.272   clock_skew_ns 0.117   port_skew_ns 0.015   clock_slew_ps 36.5
    placed_cells 38821   cell_area_um2 4869.2   utilisation_pct 56.5
    wire_length_um 895963   router_violations 0
+
+Recorded run
+------------
+
+A second whole run on the same layout, ``signoff run signoff/pme_slice.toml
+-j 6 --record --out build/signoff/pme_slice_record``, wrote the slice's
+figures to ``runs/signoff.csv`` (setup -0.156 ns, hold -0.008 ns, 111.1 mW,
+26,116 synthesized cells, die 49,033 um2). It gave the same results: 24
+checks pass, ``mutants`` (22 of 30, 11 of 20), ``slack`` and ``electrical``
+stay open, and ``record`` failed only on its pending row, which is now gone.
