@@ -116,7 +116,8 @@ committed; its result is in the README's targets table.
        budget of one in 5,000.
      - high
      - ``M`` is free when it holds at most one bit and the FIFO has room
-       for it, from the registered flags ``m_any`` and ``m_multi``.
+       for it, from the flags ``m_any`` and ``m_multi``, which are counted
+       from ``M``'s registers.
      - ``+test=workload`` (``FIGURE payload_gbps``)
    * - DR-12
      - Byte offsets formed from beat numbers modulo 1024 repeat every
@@ -171,6 +172,64 @@ committed; its result is in the README's targets table.
        flight, which packets are scanned with the new entries alone, and
        that ``E`` is set again only after such a packet has come out.
      - ``+test=table_update``
+
+Second review
+-------------
+
+Items DR-18 to DR-20 come from a second reading of the plan and the
+requirements against the same rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - An AXI reset alone lands while the core carries out a table read
+       of entry A. The plan clears only the AXI side, so the core still
+       answers later, and a read of entry B issued in the first cycle after
+       the reset takes A's answer. A write would get OKAY before it has
+       happened.
+     - high
+     - Already handled by the design. The AXI side raises a ready only
+       while the core is idle and its done is low, the core raises done
+       only while the request is held, and the request falls with the AXI
+       reset. The abandoned access runs to its end and its answer is
+       dropped. The interface states this and that an abandoned write whose
+       address and data were accepted takes effect.
+     - ``+test=axi_reset`` (reset of one ``clk_axi`` cycle at each cycle
+       of a table read and a table write in flight, then an ID read, a
+       read of entry B and a write in the first cycle after it)
+   * - DR-19
+     - A core reset lands after a table write has reached the macros and
+       before its answer. The tables survive the reset, so the entry holds
+       the new value while the access returns SLVERR, and software that
+       trusts SLVERR keeps a stale copy. A reset during ``CLEAR_TABLES``
+       leaves the tables partly cleared in the same way.
+     - medium
+     - Extends DR-16. The interface states that after SLVERR on
+       ``WRITE_ENTRY`` each addressed entry may hold its old or its new
+       value, slice by slice, and that such entries and an interrupted
+       clear are written again before ``SCAN_ENABLE`` is set.
+     - ``+test=dr6_reset_access`` (core reset at each cycle between the
+       write's handshake and its answer; every slice's entry old or new,
+       then rewritten and scanned)
+   * - DR-20
+     - ``clk_core`` and ``clk_axi`` enter at two ports, and block timing
+       takes their edges as aligned there. Two chip branches of 200 ps
+       with 5% variation can differ by 20 ps, more than the 8 ps hold
+       uncertainty, so a crossing path that closes at zero hold slack fails
+       on the chip, and the block's timing model hides the path.
+     - medium
+     - The interface gives the chip a skew limit of 25 ps between the two
+       clock ports, variation included, and the constraints add 25 ps to
+       the setup and hold uncertainty of every path between the domains
+       in both modes.
+     - Top-level sign-off timing in both modes (``runs/signoff-pme_top``)
 
 Noted without a fault
 ---------------------

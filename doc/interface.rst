@@ -118,6 +118,19 @@ Scan chains 0 to 63 run through the slices, eight for each slice (chain
 ``8s+c`` is chain ``c`` of slice ``s``). Chains 64 to 70 hold the top's
 ``clk_core`` flops and chain 71 holds its ``clk_axi`` flops.
 
+Clock skew between the ports
+----------------------------
+
+Paths run between the two clock domains with no synchronizer, and the
+block's timing takes the rising edges of ``clk_core`` and ``clk_axi`` as
+aligned at its ports. The chip's clock network must keep the skew between
+the two ports within 25 ps at every corner, on-chip variation included. The
+block's constraints add these 25 ps to the setup and hold uncertainty of
+every path between the domains, so the block closes timing with that skew
+in place. The paths lie inside the block and do not appear in its timing
+model, so chip timing cannot check them, and the limit must be met by
+construction of the two clock branches.
+
 Payload input
 -------------
 
@@ -449,15 +462,17 @@ least two whole ``clk_axi`` cycles (four ``clk_core`` cycles). Hold
    * - Core reset during ``CLEAR_TABLES``
      - The clear stops. It runs through the byte values in ascending order,
        so the entries below some byte value are cleared and the others keep
-       their contents, with the entry at that value in either state; run
-       the clear again.
+       their contents, with the entry at that value in either state. Run
+       the clear again and load the tables before you set ``SCAN_ENABLE``.
    * - Core reset during an AXI transfer
      - An access whose done the AXI side sees at or before the edge at
        which it first sees the reset completes with OKAY, and its effect stays where the reset does not
        clear it (a table entry). Any other access completes with SLVERR.
-       Registers and masks are cleared by the reset anyway, but a
-       ``WRITE_ENTRY`` that had already reached its slice may or may not
-       have written the entry, so write it again. A transfer whose
+       Registers and masks are cleared by the reset anyway, but the tables
+       are not. After SLVERR on ``WRITE_ENTRY``, the addressed entry of each
+       selected slice may hold its old or its new value, each slice on its
+       own. Write such entries again (or run ``CLEAR_TABLES`` and load the
+       tables again) before you set ``SCAN_ENABLE``. A transfer whose
        handshake falls at an edge where the AXI side sees the core in reset
        completes with SLVERR and never reaches the core. The AXI side sees
        the core in reset at each ``clk_axi`` edge at which the top's core
@@ -468,13 +483,17 @@ least two whole ``clk_axi`` cycles (four ``clk_core`` cycles). Hold
        raises no ready.
    * - AXI reset alone
      - Clears the AXI side only. A transfer whose response has not been
-       sent is abandoned. A write whose address and data were both accepted
-       before the reset edge has taken effect; any other has not.
-       ``STATUS.CORE_RESET`` is set. Scanning goes on.
+       sent is abandoned, and its response is discarded. A write whose
+       address and data were both accepted before the reset edge takes
+       effect; any other has not. An access that the core side is still
+       carrying out (a table read or write in the slices) runs to its end,
+       and the AXI side raises no ready until it has ended, so the next
+       transfer gets its own response. ``STATUS.CORE_RESET`` is set.
+       Scanning goes on.
    * - Access in the first cycle after a reset ends
      - After an AXI reset, a transfer presented in the cycle after the
        first ``clk_axi`` edge that samples ``rst_axi_n`` high is taken and
-       carried out. After a core reset, the AXI side
+       carried out, once the core side has ended any abandoned access. After a core reset, the AXI side
        raises its readys at the first ``clk_axi`` edge at which it sees the
        core out of reset, and takes the transfer at the next edge; the
        access is then carried out.

@@ -12,6 +12,14 @@ create_clock -name clk_axi -period 1882 -waveform {0 941} [get_ports clk_axi]
 set_clock_uncertainty -setup 56.5 [get_clocks clk_axi]
 set_clock_uncertainty -hold 8 [get_clocks clk_axi]
 
+# Skew between the two clock ports
+# The chip may deliver the two port clocks up to 25 ps apart (the interface, section Clock skew
+# between the ports), so every path between the domains carries 25 ps more in both checks.
+set_clock_uncertainty -setup 81.5 -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -setup 53.3 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 33 -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -hold 33 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -7,6 +7,12 @@ create_clock -name clk_axi -period 10000 -waveform {0 5000} [get_ports clk_axi]
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Skew between the two clock ports, 25 ps more between the domains
+set_clock_uncertainty -setup 325 -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -setup 325 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 33 -from [get_clocks clk_core] -to [get_clocks clk_axi]
+set_clock_uncertainty -hold 33 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
