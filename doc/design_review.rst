@@ -116,8 +116,8 @@ committed; its result is in the README's targets table.
        budget of one in 5,000.
      - high
      - ``M`` is free when it holds at most one bit and the FIFO has room
-       for it, from the flags ``m_any`` and ``m_multi``, which are counted
-       from ``M``'s registers.
+       for it, from the flags ``m_any`` and ``m_multi``, which are folded
+       from registered flags of each half lane.
      - ``+test=workload`` (``FIGURE payload_gbps``)
    * - DR-12
      - Byte offsets formed from beat numbers modulo 1024 repeat every

@@ -178,7 +178,12 @@ address multiplexer in front of the macros is steered only by registered
 signals.
 
 A configuration access takes the macros for one cycle. The issue stage
-sends no beat in that cycle, and the compute stage sees an empty slot.
+sends no beat in that cycle, and the compute stage sees an empty slot. A
+table read keeps each lane's selected word in a register beside the lane's
+macros in the cycle after the macro read, and the lane select follows one
+cycle later. A mask read registers the selected mask word before it joins
+the read data, so both reads answer one cycle later than the macro read
+alone would allow.
 
 Compute
 ~~~~~~~
@@ -199,10 +204,18 @@ Match register and reject
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The match register ``M`` holds eight lanes of ``PATTERN_BITS`` bits and the beat number
-of the beat that filled it. Two flops describe it: ``m_any`` (``M`` holds a
+of the beat that filled it. Two flags describe it: ``m_any`` (``M`` holds a
 bit) and ``m_multi`` (it holds two or more). ``M`` is free in a cycle when
 ``m_multi`` is low and either ``m_any`` is low or the match FIFO has room
-for the entry that leaves ``M`` in that cycle. All of these are registered.
+for the entry that leaves ``M`` in that cycle. The flags are folded from
+two flops for each half of each lane (any bit, two or more bits), 32 in all.
+When ``M`` loads, each half's flops take the counts of the beat's match
+vector, which are formed in the lane's channel. When the encoder takes a bit,
+the half that held it moves its two-or-more flop into its any flop and takes
+the encoder's three-or-more count of that half. So the flags depend on
+registers only, and the beat's counts reach nothing but the flops beside
+their lane. The reject flop and the outcome of the last slot are registers
+as well.
 
 In a cycle with a valid slot that is not discarded:
 
@@ -213,8 +226,8 @@ In a cycle with a valid slot that is not discarded:
 - if ``M`` is not free and the match vector is not zero, the reject flop is
   set and the beat is read again.
 
-The beat's own matches reach only the D inputs of the reject flop, of
-``m_any`` and ``m_multi`` and of ``M``; no enable of ``R`` or ``M`` and no
+The beat's own matches reach only the D inputs of the reject flop, of the
+halves' flag flops and of ``M``; no enable of ``R`` or ``M`` and no
 macro pin depends on them in the same cycle. A beat without matches never
 waits, and a single match costs no cycle.
 
@@ -375,9 +388,10 @@ Timing budget of the recurrence
      - about 700
 
 ``R`` sits beside lane 7, so its return to lane 0 (about 190 um) is on
-``R``'s own launch and not on the macro path. The reject path and the
-``m_any`` and ``m_multi`` flags follow the same steps with an OR tree over
-the match bits, and are the next longest paths. After first closure the
+``R``'s own launch and not on the macro path. The reject path follows the
+same steps with an OR tree over the match bits, and is the next longest
+path. The halves' flag flops take a count of 128 bits at the end of the
+same steps, but stay beside their lane. After first closure the
 setup slack must stay above 5% of the period (47 ps) on wire-dominated
 paths, because the ECO raises wire capacitance by 12%.
 

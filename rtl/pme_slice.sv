@@ -78,7 +78,8 @@ module pme_slice #(
     logic [P-1:0]         report_mask;
     logic [7:0][P-1:0]    match_vector;
     logic                 vector_any;
-    logic                 vector_multi;
+    logic [15:0]          half_any;
+    logic [15:0]          half_multi;
 
     logic                 reject;
     logic                 encode;
@@ -220,8 +221,9 @@ module pme_slice #(
         .boundary_mask (boundary_mask),
         .report_mask   (report_mask),
         .match_vector  (match_vector),
-        .vector_any    (vector_any),
-        .vector_multi  (vector_multi)
+        .half_any      (half_any),
+        .half_multi    (half_multi),
+        .vector_any    (vector_any)
     );
 
     // Match register and encoder
@@ -234,8 +236,9 @@ module pme_slice #(
         .slot_valid   (slot_valid),
         .slot_number  (slot_number),
         .match_vector (match_vector),
+        .half_any     (half_any),
+        .half_multi   (half_multi),
         .vector_any   (vector_any),
-        .vector_multi (vector_multi),
         .room         (room),
         .reject       (reject),
         .reject_pulse (reject_pulse),

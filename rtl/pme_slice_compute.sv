@@ -14,8 +14,9 @@ module pme_slice_compute #(
     input  logic [PATTERN_BITS-2:0]        boundary_mask,
     input  logic [PATTERN_BITS-1:0]        report_mask,
     output logic [7:0][PATTERN_BITS-1:0]   match_vector,
-    output logic                           vector_any,
-    output logic                           vector_multi
+    output logic [15:0]                    half_any,
+    output logic [15:0]                    half_multi,
+    output logic                           vector_any
 );
 
     localparam int P = PATTERN_BITS;
@@ -24,12 +25,11 @@ module pme_slice_compute #(
     logic [P-1:0]   saved;
     logic [P-1:0]   chain [9];
     (* keep *) logic [P-1:0] channel_out [3];
-    logic [P-2:0]   link_mask [8];
+    (* keep *) logic [P-2:0] link_mask [8];
+    logic [P-1:0]   lane_table [8];
     logic [P-1:0]   lane_report [8];
     logic [7:0]     lane_any;
-    logic [7:0]     lane_multi;
     logic [7:0]     total_any;
-    logic [7:0]     total_multi;
     logic [7:0]     slot_lanes;
     logic           slot_first;
     logic           fresh;
@@ -63,6 +63,8 @@ module pme_slice_compute #(
     // Eight masked shift-or steps; an invalid lane passes the state through.
     // The state between lane pairs is kept as one net a bit, because it
     // crosses a pair of macros there and M6 has room for one wire a bit.
+    // The link mask is kept as a net too, so that each step maps to one
+    // AND-OR gate with the state on its fastest inputs.
     for (genvar k = 0; k < 8; k++) begin : g_step
         logic [P-1:0] step_in;
 
@@ -75,29 +77,32 @@ module pme_slice_compute #(
 
         assign link_mask[k] = boundary_mask & {(P-1){slot_lanes[k]}};
         assign lane_report[k] = report_mask & {P{slot_lanes[k]}};
-        assign chain[k+1] = (table_data[k] & {P{slot_lanes[k]}}) | {step_in[P-2:0] & link_mask[k], 1'b0} | (step_in & {P{~slot_lanes[k]}});
-        assign match_vector[k] = ~chain[k+1] & lane_report[k];
+        assign lane_table[k] = table_data[k] & {P{slot_lanes[k]}};
+        assign chain[k+1] = lane_table[k] | {step_in[P-2:0] & link_mask[k], 1'b0} | (step_in & {P{~slot_lanes[k]}});
+
+        // Take the matches from the step's inputs, one gate ahead of its output
+        // A valid lane has no pass term, and an invalid lane reports nothing.
+        assign match_vector[k] = lane_report[k] & ~lane_table[k] & ~{step_in[P-2:0] & link_mask[k], 1'b0};
 
         pme_slice_vector_count #(
             .WIDTH (P)
         ) u_count (
             .bits  (match_vector[k]),
-            .any   (lane_any[k]),
-            .multi (lane_multi[k])
+            .any   (half_any[2*k +: 2]),
+            .multi (half_multi[2*k +: 2])
         );
+
+        assign lane_any[k] = |half_any[2*k +: 2];
     end
 
     // Fold lanes in order so that lane 7, the latest, passes one step
     assign total_any[0] = lane_any[0];
-    assign total_multi[0] = lane_multi[0];
 
     for (genvar k = 1; k < 8; k++) begin : g_fold
         assign total_any[k] = total_any[k-1] | lane_any[k];
-        assign total_multi[k] = total_multi[k-1] | lane_multi[k] | (total_any[k-1] & lane_any[k]);
     end
 
     assign vector_any = total_any[7];
-    assign vector_multi = total_multi[7];
 
     // Clear the state by flag, which keeps the reset off the recurrence
     always_ff @(posedge clk) begin

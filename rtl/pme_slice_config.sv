@@ -38,8 +38,12 @@ module pme_slice_config #(
     logic [255:0] boundary_word_source;
     logic [255:0] report_word_source;
     logic [31:0]  mask_word;
+    logic [31:0]  mask_word_q;
     logic [31:0]  lane_word [8];
-    logic [31:0]  table_word;
+    logic         table_word_ready;
+    logic         mask_word_ready;
+    logic         lane_word_clk;
+    logic         mask_word_clk;
     logic         boundary_clk;
     logic         report_clk;
 
@@ -55,6 +59,8 @@ module pme_slice_config #(
         if (!rst_n) begin
             table_request <= 1'b0;
             table_read_pending <= 1'b0;
+            table_word_ready <= 1'b0;
+            mask_word_ready <= 1'b0;
         end else begin
             if (request & table_op) begin
                 table_request <= 1'b1;
@@ -62,6 +68,8 @@ module pme_slice_config #(
                 table_request <= 1'b0;
             end
             table_read_pending <= table_grant & ~table_write;
+            table_word_ready <= table_read_pending;
+            mask_word_ready <= mask_read;
         end
     end
 
@@ -101,32 +109,53 @@ module pme_slice_config #(
     end
 
     // Mask word, zero at and above PATTERN_BITS
+    // The word is registered before it joins the table word, because the masks fan out over
+    // the whole slice and their read mux has no room for the final select in the same cycle.
     assign boundary_word_source = 256'(boundary);
     assign report_word_source = 256'(report_mask);
     assign mask_word = (op == OP_READ_B) ? boundary_word_source[32*word +: 32] : report_word_source[32*word +: 32];
 
-    // Table word, one cycle after the macro read. The word is picked in each
-    // lane's channel first, so that only 32 bits cross the macros to the band.
-    for (genvar k = 0; k < 8; k++) begin : g_lane_word
-        assign lane_word[k] = table_data[k][32*word +: 32];
+    pme_clock_gate u_mask_word_gate (
+        .clk         (clk),
+        .enable      (mask_read),
+        .test_enable (scan_en),
+        .gated_clk   (mask_word_clk)
+    );
+
+    always_ff @(posedge mask_word_clk) begin
+        mask_word_q <= mask_word;
     end
 
-    assign table_word = lane_word[lane];
+    // Table word, registered in each lane one cycle after the macro read
+    // Each lane keeps its selected word beside its macros, so that only the lane select crosses
+    // the macro pairs, in the following cycle.
+    pme_clock_gate u_lane_word_gate (
+        .clk         (clk),
+        .enable      (table_read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (lane_word_clk)
+    );
+
+    for (genvar k = 0; k < 8; k++) begin : g_lane_word
+        always_ff @(posedge lane_word_clk) begin
+            lane_word[k] <= table_data[k][32*word +: 32];
+        end
+    end
 
     // Completion and read data
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             done <= 1'b0;
         end else begin
-            done <= (request & ~table_op) | (table_grant & table_write) | table_read_pending;
+            done <= (request & ~table_op & ~mask_read) | (table_grant & table_write) | table_word_ready | mask_word_ready;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (table_read_pending) begin
-            read_data <= table_word;
-        end else if (mask_read) begin
-            read_data <= mask_word;
+        if (table_word_ready) begin
+            read_data <= lane_word[lane];
+        end else if (mask_word_ready) begin
+            read_data <= mask_word_q;
         end
     end
 

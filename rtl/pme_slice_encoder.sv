@@ -1,17 +1,16 @@
-// Lowest set bit and saturating count of one lane
+// Lowest set bit of one lane and whether each half holds three or more
 module pme_slice_encoder #(
     parameter int WIDTH = 256
 ) (
     input  logic [WIDTH-1:0] bits,
     output logic             any,
-    output logic             multi,
-    output logic             three,
+    output logic [1:0]       three,
     output logic [7:0]       index
 );
 
     logic [511:1] node_any;
-    logic [511:1] node_multi;
-    logic [511:1] node_three;
+    logic [511:4] node_multi;
+    logic [511:2] node_three;
     logic [7:0]   node_index [1:511];
 
     // Leaves, zero above WIDTH
@@ -31,14 +30,17 @@ module pme_slice_encoder #(
         localparam int LEVEL = 9 - $clog2(n + 1);
 
         assign node_any[n] = node_any[2*n] | node_any[2*n+1];
-        assign node_multi[n] = node_multi[2*n] | node_multi[2*n+1] | (node_any[2*n] & node_any[2*n+1]);
-        assign node_three[n] = node_three[2*n] | node_three[2*n+1] | (node_multi[2*n] & node_any[2*n+1]) | (node_any[2*n] & node_multi[2*n+1]);
+        if (n > 3) begin : g_multi
+            assign node_multi[n] = node_multi[2*n] | node_multi[2*n+1] | (node_any[2*n] & node_any[2*n+1]);
+        end
+        if (n > 1) begin : g_three
+            assign node_three[n] = node_three[2*n] | node_three[2*n+1] | (node_multi[2*n] & node_any[2*n+1]) | (node_any[2*n] & node_multi[2*n+1]);
+        end
         assign node_index[n] = node_any[2*n] ? node_index[2*n] : (node_index[2*n+1] | 8'(1 << (LEVEL - 1)));
     end
 
     assign any = node_any[1];
-    assign multi = node_multi[1];
-    assign three = node_three[1];
+    assign three = node_three[3:2];
     assign index = node_index[1];
 
 endmodule

@@ -8,8 +8,9 @@ module pme_slice_match #(
     input  logic                         slot_valid,
     input  logic [9:0]                   slot_number,
     input  logic [7:0][PATTERN_BITS-1:0] match_vector,
+    input  logic [15:0]                  half_any,
+    input  logic [15:0]                  half_multi,
     input  logic                         vector_any,
-    input  logic                         vector_multi,
     input  logic                         room,
     output logic                         reject,
     output logic                         reject_pulse,
@@ -29,6 +30,11 @@ module pme_slice_match #(
 
     logic [P-1:0]  effective [8];
     logic          held_multi;
+    logic [15:0]   flag_any;
+    logic [15:0]   flag_multi;
+    logic [7:0]    lane_flag_any;
+    logic [7:0]    lane_flag_multi;
+    logic          rejected_hold;
     logic [7:0]    clear_lane;
     logic [GROUPS-1:0] clear_high;
     logic [15:0]   clear_low;
@@ -38,21 +44,18 @@ module pme_slice_match #(
     logic          free;
     logic          load;
     logic          refuse;
-    logic          take;
-    logic          held_keep;
-    logic          multi_keep;
-    logic          rejected_keep;
     logic [7:0]    lane_hit;
     logic [P-1:0]  bit_hit;
-    logic [7:0]    lane_any;
-    logic [7:0]    lane_multi;
-    logic [7:0]    lane_three;
+    logic [7:0]    left_any;
+    logic [1:0]    left_three [8];
     logic [7:0]    lane_index [8];
+    // The root's upper child steers no select
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [15:2]   node_any;
-    logic [15:2]   node_multi;
-    logic [15:1]   node_three;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:1]   flag_node_any;
+    logic [15:1]   flag_node_multi;
     logic [10:0]   node_index [1:15];
-    logic          total_three;
     logic [10:0]   first_index;
 
     // M is free from registered state only
@@ -100,50 +103,79 @@ module pme_slice_match #(
             .WIDTH (P)
         ) u_encoder (
             .bits  (effective[k]),
-            .any   (lane_any[k]),
-            .multi (lane_multi[k]),
-            .three (lane_three[k]),
+            .any   (left_any[k]),
+            .three (left_three[k]),
             .index (lane_index[k])
         );
     end
 
     // Lane select tree, lowest lane first
     for (genvar k = 0; k < 8; k++) begin : g_lane_leaf
-        assign node_any[8 + k] = lane_any[k];
-        assign node_multi[8 + k] = lane_multi[k];
-        assign node_three[8 + k] = lane_three[k];
+        assign node_any[8 + k] = left_any[k];
         assign node_index[8 + k] = {3'd0, lane_index[k]};
     end
 
     for (genvar n = 1; n < 8; n++) begin : g_lane_node
         localparam int LEVEL = 4 - $clog2(n + 1);
 
-        if (n > 1) begin : g_flags
+        if (n > 1) begin : g_any
             assign node_any[n] = node_any[2*n] | node_any[2*n+1];
-            assign node_multi[n] = node_multi[2*n] | node_multi[2*n+1] | (node_any[2*n] & node_any[2*n+1]);
         end
-        assign node_three[n] = node_three[2*n] | node_three[2*n+1] | (node_multi[2*n] & node_any[2*n+1]) | (node_any[2*n] & node_multi[2*n+1]);
         assign node_index[n] = node_any[2*n] ? node_index[2*n] : (node_index[2*n+1] | 11'(1 << (7 + LEVEL)));
     end
 
-    assign total_three = node_three[1];
     assign first_index = node_index[1];
     assign held_lane = first_index[10:8];
 
-    // Flags that take the new vector. Its any and multi flags come last on
-    // the longest paths of the slice, so each flag is an AND-OR with the
-    // vector's flag at the final gate and the rest, reset included, ahead.
-    assign take = rst_n & load;
-    assign held_keep = rst_n & ~load & (encode ? held_multi : held);
-    assign multi_keep = rst_n & ~load & (encode ? total_three : held_multi);
-    assign rejected_keep = rst_n & ~active & last_rejected;
-
+    // Flags of M, one pair for each half of each lane
+    // Each half's flags take the counts of its new vector, which are formed beside the lane, or
+    // lose one bit when the encoder takes one from that half. M's own flags are then a fold of
+    // 32 registers, which keeps the counts of the beat off the path to M's load.
     always_ff @(posedge clk) begin
-        held <= held_keep | (take & vector_any);
-        held_multi <= multi_keep | (take & vector_multi);
-        reject <= refuse & vector_any;
-        last_rejected <= rejected_keep | (refuse & vector_any);
+        if (!rst_n) begin
+            flag_any <= 16'd0;
+            flag_multi <= 16'd0;
+        end else if (load) begin
+            flag_any <= half_any;
+            flag_multi <= half_multi;
+        end else if (encode) begin
+            for (int k = 0; k < 8; k++) begin
+                if (first_index[10:8] == 3'(k)) begin
+                    if (flag_any[2*k]) begin
+                        flag_any[2*k] <= flag_multi[2*k];
+                        flag_multi[2*k] <= left_three[k][0];
+                    end else begin
+                        flag_any[2*k+1] <= flag_multi[2*k+1];
+                        flag_multi[2*k+1] <= left_three[k][1];
+                    end
+                end
+            end
+        end
     end
+
+    // Fold the flags, halves first
+    for (genvar k = 0; k < 8; k++) begin : g_flag_leaf
+        assign lane_flag_any[k] = flag_any[2*k] | flag_any[2*k+1];
+        assign lane_flag_multi[k] = flag_multi[2*k] | flag_multi[2*k+1] | (flag_any[2*k] & flag_any[2*k+1]);
+        assign flag_node_any[8 + k] = lane_flag_any[k];
+        assign flag_node_multi[8 + k] = lane_flag_multi[k];
+    end
+
+    for (genvar n = 1; n < 8; n++) begin : g_flag_node
+        assign flag_node_any[n] = flag_node_any[2*n] | flag_node_any[2*n+1];
+        assign flag_node_multi[n] = flag_node_multi[2*n] | flag_node_multi[2*n+1] | (flag_node_any[2*n] & flag_node_any[2*n+1]);
+    end
+
+    assign held = flag_node_any[1];
+    assign held_multi = flag_node_multi[1];
+
+    // Reject, and the last slot's outcome held while no slot is active
+    always_ff @(posedge clk) begin
+        reject <= refuse & vector_any;
+        rejected_hold <= rst_n & ~active & last_rejected;
+    end
+
+    assign last_rejected = reject | rejected_hold;
 
     // Encoder state, the reject pulse and the last slot
     always_ff @(posedge clk) begin
