@@ -121,9 +121,32 @@ proc scan_cut_port_driver {port_net} {
   }
 }
 
+# Return the flop of a list nearest a port, and the list without it
+proc scan_take_nearest {flops port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  set box [$bterm getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [list [lindex $flops $best] [lreplace $flops $best $best]]
+}
+
 # Stitch placed scan flops into chains by location. Each chain takes a
 # stripe of the die, runs north on the stripe's west half and back south on
-# its east half, so both ends lie at the south edge. Chains never mix clocks.
+# its east half. Its first and last flops are the free flops nearest its two
+# ports, so the long wires between them and the stripe carry only shift
+# data. Chains never mix clocks.
 proc scan_stitch_chains {chain_count limit in_format out_format} {
   set block [ord::get_db_block]
   set by_clock [dict create]
@@ -161,6 +184,15 @@ proc scan_stitch_chains {chain_count limit in_format out_format} {
   set lengths {}
   dict for {clock flops} $by_clock {
     set share [dict get $shares $clock]
+
+    # Take each chain's end flops beside its ports first
+    set ends [dict create]
+    for {set part 0} {$part < $share} {incr part} {
+      lassign [scan_take_nearest $flops [format $in_format [expr {$chain + $part}]]] head flops
+      lassign [scan_take_nearest $flops [format $out_format [expr {$chain + $part}]]] tail flops
+      dict set ends $part [list $head $tail]
+    }
+
     set keyed {}
     foreach flop $flops {
       lassign [$flop getLocation] x y
@@ -175,7 +207,8 @@ proc scan_stitch_chains {chain_count limit in_format out_format} {
       set half [expr {[llength $stripe] / 2}]
       set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
       set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
-      set order [concat $up $down]
+      lassign [dict get $ends $part] head tail
+      set order [concat [list [list {*}[$head getLocation] $head]] $up $down [list [list {*}[$tail getLocation] $tail]]]
 
       set in_net [scan_port_net $block [format $in_format $chain]]
       set out_net [scan_port_net $block [format $out_format $chain]]

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source $flow_root/flow/common/checks.tcl
+source $flow_root/flow/common/vt_recover.tcl
 set_thread_count $thread_count
 set reports $build_dir/reports
 set final_dir $build_dir/final
@@ -16,6 +17,19 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 kit_set_wire_rc
 
+# Swap SLVT cells back to LVT where the extracted paths have room
+# The repairs on the global routes use SLVT freely, against the share limit of 32%. The swap
+# keeps each cell's footprint and wires, so the routes stand.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $final_dir/routed.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $final_dir/routed.spef
+}
+lassign [vt_slvt_share] slvt cells
+puts "final: SLVT $slvt of $cells cells before the swap"
+vt_recover 30.0 3
+lassign [vt_slvt_share] slvt cells
+puts "final: SLVT $slvt of $cells cells after the swap, [format %.1f [expr {100.0 * $slvt / $cells}]]%"
 # Fill every row beside the taps
 filler_placement $fill_cells
 global_connect

@@ -36,7 +36,8 @@ estimate_parasitics -global_routing
 if {$repair} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  repair_design {*}[tool_option repair_design]
+  # Keep slew 20% inside the limit, since detailed routing lengthens the nets over the macros
+  repair_design -slew_margin 20 {*}[tool_option repair_design]
   tool_hook before_repair_timing
   repair_timing -setup {*}[tool_option repair_timing]
   repair_timing -hold -hold_margin $hold_margin {*}[tool_option repair_timing]

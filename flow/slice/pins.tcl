@@ -32,11 +32,14 @@ set pin_count [expr {[llength $functional] + [llength $middle_ports] + $scan_pin
 set middle [expr {$pin_count / 2 - 1}]
 set ordered [concat [lrange $functional 0 [expr {$middle - 1}]] $middle_ports [lrange $functional $middle end]]
 
-# Put each chain's ports under its stripe of the die
-for {set chain [expr {$scan_chains - 1}]} {$chain >= 0} {incr chain -1} {
-  set at [expr {int(round(($chain + 0.5) * [llength $ordered] / $scan_chains))}]
-  set ordered [linsert $ordered $at "scan_in\[$chain\]" "scan_out\[$chain\]"]
+# Put every chain's ports at the west end of the edge
+# The top's scan ports are on its west edge, so these pins face them, and each chain starts
+# and ends on a flop beside its pins.
+set scan_pins {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
+set ordered [concat $scan_pins $ordered]
 
 # Check that every signal port has a place
 foreach bterm [$block getBTerms] {

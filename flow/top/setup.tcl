@@ -1,6 +1,6 @@
 # Top level set-up
 
-set_thread_count 4
+set_thread_count 8
 
 set platform $::env(PLATFORM_DIR)
 set out_dir $::env(TOP_OUT)

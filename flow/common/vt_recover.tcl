@@ -1,0 +1,79 @@
+# Threshold voltage recovery
+
+# Return the LVT twin of an SLVT master, or NULL
+proc vt_lvt_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+}
+
+# Return the worst setup slack at the outputs of an instance, in ps
+proc vt_output_slack {inst} {
+  set name [string map {[ \\[ ] \\]} [$inst getName]]
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Swap SLVT cells back to LVT, most slack first, while the paths through them keep a margin.
+# Each round swaps the cells above the margin, times the design again and takes back the swaps
+# whose outputs fell below half the margin.
+proc vt_recover {margin rounds} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set swapped {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set twin [vt_lvt_twin $master]
+      if {$twin eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      if {[vt_output_slack $inst] > $margin} {
+        lappend swapped [list $inst $master]
+        $inst swapMaster $twin
+      }
+    }
+    set restored 0
+    foreach item $swapped {
+      lassign $item inst master
+      if {[vt_output_slack $inst] < $margin / 2.0} {
+        $inst swapMaster $master
+        incr restored
+      }
+    }
+    puts "vt: round $round swapped [llength $swapped] SLVT cells to LVT and restored $restored"
+    if {[llength $swapped] - $restored == 0} {
+      break
+    }
+  }
+}
+
+# Return the SLVT share of the standard cells, without taps and fill
+proc vt_slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAP* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $slvt $cells]
+}
