@@ -118,7 +118,7 @@ route-slice: groute-slice
 
 # Fill, final DEF and netlist, extraction and timing at both corners
 SLICE_FINAL_INPUTS = $(SLICE_PNR)/route.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
-	flow/common/checks.tcl flow/slice/final.tcl flow/slice/timing_report.tcl
+	flow/common/checks.tcl flow/common/vt_recover.tcl flow/slice/final.tcl flow/slice/timing_report.tcl
 
 final-slice: route-slice
 	$(call stage,$(SLICE_PNR)/final.stamp,$(SLICE_FINAL_INPUTS),$(PNR_VERSION),\
