@@ -33,8 +33,8 @@ step tools bash -c 'for tool in signoff verilator openroad yosys python3; do com
 # Reference model against a plain search
 step model python3 model/pme_model.py check
 
-# Locked limits, design description, testbench and mutants
-step function signoff run signoff/pme_top.toml -j "$jobs" --only lock,design,bench,mutants --out "$log_dir/signoff-function"
+# Locked limits, design description, testbench, coverage and mutants
+step function signoff run signoff/pme_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$log_dir/signoff-function"
 
 # Four-state reset check and its self-test
 step xprop make xprop xprop-selftest
