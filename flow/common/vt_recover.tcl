@@ -8,8 +8,9 @@ proc vt_lvt_twin {master} {
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
 }
 
-# Return the worst setup slack at the outputs of an instance, in ps
-proc vt_output_slack {inst} {
+# Return the worst setup slack at the outputs of an instance, in ps, or a large
+# negative value where an output's slew exceeds a cap
+proc vt_output_slack {inst slew_cap} {
   set name [string map {[ \\[ ] \\]} [$inst getName]]
   set worst 1e9
   foreach iterm [$inst getITerms] {
@@ -20,6 +21,10 @@ proc vt_output_slack {inst} {
     if {$pin eq ""} {
       continue
     }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $slew_cap} {
+      return -1e9
+    }
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
       set worst $slack
@@ -28,9 +33,10 @@ proc vt_output_slack {inst} {
   return $worst
 }
 
-# Swap SLVT cells back to LVT, most slack first, while the paths through them keep a margin.
+# Swap SLVT cells back to LVT while the paths through them keep a margin.
 # Each round swaps the cells above the margin, times the design again and takes back the swaps
-# whose outputs fell below half the margin.
+# whose outputs fell below half the margin. A cell whose output slew is above 200 ps stays, and
+# a swap that takes it above 250 ps, against the kit's 320 ps, is taken back.
 proc vt_recover {margin rounds} {
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -41,7 +47,7 @@ proc vt_recover {margin rounds} {
       if {$twin eq "NULL" || [$inst isDoNotTouch]} {
         continue
       }
-      if {[vt_output_slack $inst] > $margin} {
+      if {[vt_output_slack $inst 200.0] > $margin} {
         lappend swapped [list $inst $master]
         $inst swapMaster $twin
       }
@@ -49,7 +55,7 @@ proc vt_recover {margin rounds} {
     set restored 0
     foreach item $swapped {
       lassign $item inst master
-      if {[vt_output_slack $inst] < $margin / 2.0} {
+      if {[vt_output_slack $inst 250.0] < $margin / 2.0} {
         $inst swapMaster $master
         incr restored
       }

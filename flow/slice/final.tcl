@@ -9,9 +9,9 @@ set final_dir $build_dir/final
 file mkdir $reports $final_dir
 set stage_start [clock seconds]
 
-# Load the routed slice
+# Load the repaired slice
 kit_read_corners $repair_corners
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $func_sdc
