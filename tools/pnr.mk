@@ -1,7 +1,7 @@
 # Place and route recipes
 
 .PHONY: floorplan-slice place-slice views-slice check-floorplan-slice check-floorplan-selftest \
-	picture-slice groute-trial-slice cts-slice groute-slice route-slice final-slice gds-slice signoff-early-slice
+	picture-slice groute-trial-slice cts-slice groute-slice route-slice eco-slice final-slice gds-slice signoff-early-slice
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -116,11 +116,19 @@ route-slice: groute-slice
 	$(call stage,$(SLICE_PNR)/route.stamp,$(SLICE_ROUTE_INPUTS),$(PNR_VERSION),$(SLICE_PNR)/route.odb,\
 	$(call laypnr_run,flow/slice/route.tcl,$(SLICE_PNR_LOGS)/route.log))
 
+# Repair on the extracted wires of the routed slice, with the touched nets routed again
+SLICE_ECO_INPUTS = $(SLICE_PNR)/route.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
+	flow/common/checks.tcl flow/slice/eco.tcl
+
+eco-slice: route-slice
+	$(call stage,$(SLICE_PNR)/eco.stamp,$(SLICE_ECO_INPUTS),$(PNR_VERSION),$(SLICE_PNR)/eco.odb,\
+	$(call laypnr_run,flow/slice/eco.tcl,$(SLICE_PNR_LOGS)/eco.log))
+
 # Fill, final DEF and netlist, extraction and timing at both corners
-SLICE_FINAL_INPUTS = $(SLICE_PNR)/route.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
+SLICE_FINAL_INPUTS = $(SLICE_PNR)/eco.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
 	flow/common/checks.tcl flow/common/vt_recover.tcl flow/slice/final.tcl flow/slice/timing_report.tcl
 
-final-slice: route-slice
+final-slice: eco-slice
 	$(call stage,$(SLICE_PNR)/final.stamp,$(SLICE_FINAL_INPUTS),$(PNR_VERSION),\
 	$(SLICE_PNR)/final.odb $(SLICE_FINAL)/pme_slice.def $(SLICE_FINAL)/pme_slice.v,\
 	$(call laypnr_run,flow/slice/final.tcl,$(SLICE_PNR_LOGS)/final.log))
