@@ -38,7 +38,12 @@ Clocks
 ``clk_axi`` is a clock of its own on its port. Its rising edges fall on every
 second rising edge of ``clk_core``, as the Tiznit-PME specification, section
 Clocks and resets, describes. The two clocks are timed against each other, so
-every path between the domains has one ``clk_core`` period.
+every path between the domains has one ``clk_core`` period. The chip may
+deliver the two port clocks up to 25 ps apart (the Tiznit-PME interface,
+section Clock skew between the ports), so every path between the domains
+carries 25 ps more uncertainty in both modes: 53.3 ps of setup into
+``clk_core``, 81.5 ps into ``clk_axi`` (325 ps in the shift mode) and 33 ps
+of hold.
 
 Every cell and wire delay is derated by 5%, early and late. The SRAM macro
 ``fakeram_256x128`` has only a typical view, so its delays are derated by 10%.
@@ -103,6 +108,14 @@ the pin's buffer, its wire and its setup time, and a flop at an output has
 150 ps for its clock-to-output time, wire and buffer. At the top, the path is
 timed once with the slice's timing view, and the top's flop, wire and
 repeaters get the same 762.7 ps.
+
+The earliest change of a functional input is 20 ps after the mean clock
+arrival, because every such input is driven by a register of the top, whose
+clock-to-output time at FF is above that. The scan inputs and the scan
+enable come straight from the top's ports and may change at the clock edge
+(minimum 0). The top's timing checks the real earliest arrival at every
+slice pin against the slice's timing view, and the flat check across both
+levels times the whole path.
 
 In the shift mode every slice port has 4,000 ps (40% of 10 ns) outside, as
 at the top.

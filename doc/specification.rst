@@ -353,14 +353,14 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The 16 macros take 16 x 16.72 um x 84.0 um = 22,472 um\ :sup:`2`. The
-synthesized cells take about 3,360 um\ :sup:`2` at ``PATTERN_BITS`` = 192
-(26,132 cells with 4,044 registers, run record pnr-slice-03). At the start
+synthesized cells take about 3,670 um\ :sup:`2` at ``PATTERN_BITS`` = 192
+(28,634 cells with 4,364 registers, run record pnr-slice-04). At the start
 utilization of 53%, counted as cells and macros over the core, the core needs
-(22,472 + 3,360) / 0.53 = 48,740 um\ :sup:`2`. Two macro rows of 84 um and a
-south band of 22 um make the core 190.1 um tall, so it is 256.5 um wide. The
-routed slice stands at 56.5%, with the clock tree and the repairs. Eight macro widths take 133.8 um of that, which leaves four
-channels of about 27 um for the lanes' logic and a column of about 14 um for
-``R`` beside lane 7.
+(22,472 + 3,670) / 0.53 = 49,322 um\ :sup:`2`. Two macro rows of 84 um and a
+south band of 22 um make the core 190.1 um tall, so it is 259.5 um wide.
+Eight macro widths take 133.8 um of that, which leaves four channels of about
+28 um for the lanes' logic and a column of about 14 um for ``R`` beside
+lane 7.
 
 Timing budget of the recurrence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,8 +415,8 @@ levels add. Each macro is taken as 3.5 mW.
 Scan chains
 ~~~~~~~~~~~
 
-A slice has 4,044 flops at ``PATTERN_BITS`` = 192 (4,491 at 256 before the
-changes of run record pnr-slice-02), so its eight chains hold 505 or 506
-flops, within the limit of 600. At 256 the same RTL would need about 4,800,
-which still fits eight chains of 600. The top has 3,255 ``clk_core`` flops in
+A slice has 4,364 flops at ``PATTERN_BITS`` = 192 (run record
+pnr-slice-04), so its eight chains hold 545 or 546 flops, within the limit of
+600. At 256 the same RTL would need about 5,300, which would call for nine
+chains. The top has 3,255 ``clk_core`` flops in
 seven chains of at most 465 and 98 ``clk_axi`` flops in one chain.

@@ -38,6 +38,11 @@ set core [at_mean_arrival clk_core]
 # most 150 ps between its pin and its flop. The setup uncertainty belongs to the whole path and
 # is charged here as well, so the outside gets 941 - 28.3 - 150 = 762.7 ps at every pin.
 set_input_delay {*}$core -max 762.7 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+
+# Earliest inputs
+# Every functional input comes from a register of the top, whose clock-to-output at FF is above
+# 20 ps, so an input cannot change earlier. The scan inputs come straight from the top's ports.
+set_input_delay {*}$core -min 20 [get_ports -filter "direction == input" {beat_* cfg_* match_credit rst_core_n}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 762.7 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

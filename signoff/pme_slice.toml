@@ -28,11 +28,20 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # Port budgets
 # One cycle from flop to flop between the top and a slice, of which the slice takes at most
 # 150 ps between a pin and its flop. The outside gets the rest of the cycle less the setup
-# uncertainty, 941 - 28.3 - 150 = 762.7 ps.
+# uncertainty, 941 - 28.3 - 150 = 762.7 ps. The scan ports come straight from the top's ports
+# and may change at the clock edge.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.7627]
+output_ns = [0.0, 0.7627]
+
+# Every functional input comes from a register of the top, so it changes no earlier than that
+# register's clock-to-output at FF, above 20 ps.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.7627]
+input_ns = [0.02, 0.7627]
 output_ns = [0.0, 0.7627]
 
 [[timing.port]]

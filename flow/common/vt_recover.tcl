@@ -47,7 +47,7 @@ proc vt_recover {margin rounds} {
       if {$twin eq "NULL" || [$inst isDoNotTouch]} {
         continue
       }
-      if {[vt_output_slack $inst 200.0] > $margin} {
+      if {[vt_output_slack $inst 180.0] > $margin} {
         lappend swapped [list $inst $master]
         $inst swapMaster $twin
       }
@@ -55,7 +55,7 @@ proc vt_recover {margin rounds} {
     set restored 0
     foreach item $swapped {
       lassign $item inst master
-      if {[vt_output_slack $inst 250.0] < $margin / 2.0} {
+      if {[vt_output_slack $inst 230.0] < $margin / 2.0} {
         $inst swapMaster $master
         incr restored
       }

@@ -65,6 +65,11 @@ foreach cell [concat $anchored $held_registers $mask_buffers] {
 # Buffer the scan enable and repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+foreach inst [$block getInsts] {
+  if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 repair_design {*}[tool_option repair_design]
 detailed_placement
 estimate_parasitics -placement

@@ -111,9 +111,9 @@ set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
-set late_clock_pattern {u_match\.(held|held_multi|reject|last_rejected)\$.*}
+set late_clock_pattern {u_match\.(reject|flag_any\\?\[\d+\\?\]|flag_multi\\?\[\d+\\?\])\$.*}
 set late_clock_buffer BUFx2_ASAP7_75t_L
-set late_clock_stages 5
+set late_clock_stages 4
 set hold_margin 10
 
 # Global route. Over the macros M6 carries only long straight wires, so its
