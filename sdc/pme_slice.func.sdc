@@ -41,8 +41,9 @@ set_input_delay {*}$core -max 762.7 [all_inputs -no_clocks]
 
 # Earliest inputs
 # Every functional input comes from a register of the top, whose clock-to-output at FF is above
-# 20 ps, so an input cannot change earlier. The scan inputs come straight from the top's ports.
-set_input_delay {*}$core -min 20 [get_ports -filter "direction == input" {beat_* cfg_* match_credit rst_core_n}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+# 20 ps, and every scan input through at least two of the top's repeaters, so no input changes
+# earlier. The top's timing holds it to that at each slice pin.
+set_input_delay {*}$core -min 20 [get_ports -filter "direction == input" {beat_* cfg_* match_credit rst_core_n scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max 762.7 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

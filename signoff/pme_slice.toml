@@ -28,16 +28,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # Port budgets
 # One cycle from flop to flop between the top and a slice, of which the slice takes at most
 # 150 ps between a pin and its flop. The outside gets the rest of the cycle less the setup
-# uncertainty, 941 - 28.3 - 150 = 762.7 ps. The scan ports come straight from the top's ports
-# and may change at the clock edge.
+# uncertainty, 941 - 28.3 - 150 = 762.7 ps. The scan enable is held by case analysis in each
+# mode.
 [[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
+name = ["scan_en"]
 input_ns = [0.0, 0.7627]
-output_ns = [0.0, 0.7627]
 
-# Every functional input comes from a register of the top, so it changes no earlier than that
-# register's clock-to-output at FF, above 20 ps.
+# Every functional input comes from a register of the top, whose clock-to-output at FF is above
+# 20 ps, and every scan input through at least two of the top's repeaters, so no input changes
+# earlier than 20 ps after the clock. The top's timing holds each slice pin to that.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -47,7 +46,7 @@ output_ns = [0.0, 0.7627]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0, 40]
+input_ns = [0.02, 4.0]
 output_pct = [0, 40]
 
 [[timing.port]]
