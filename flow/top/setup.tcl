@@ -44,6 +44,15 @@ proc top_dont_use {} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 }
 
+# Keep more hold at the slices' pins in the repairs
+# The slices' timing views read hold at their inputs about 15 ps better than flat timing across
+# the hierarchy (the flat check on pnr-top-05's first layout: -10.1 ps at FF where the views gave
+# +5.2 ps), so the repairs aim 15 ps higher at every slice. This is a repair target only; the
+# final timing and sign-off read the constraints as written.
+proc top_slice_hold_margin {} {
+    set_clock_uncertainty -hold 23 [get_pins -of_objects [get_cells -filter "ref_name == pme_slice" *] -filter "name == clk_core"]
+}
+
 # Set wire values
 proc top_wire_rc {} {
     source $::platform/setRC.tcl
