@@ -111,10 +111,16 @@ latencies. The SRAM macros are derated by 10% as in the slice's own
 constraints, since they have only a typical view. With extracted
 parasitics the clocks are propagated.
 
-Each session prints WNS and TNS for setup and hold, and fails on any
-negative slack. It also counts the drivers whose nets have no parasitics.
-With extracted SPEF that count must be zero, because any other value means
-that a SPEF does not belong to its netlist. The worst endpoints and the
+Each session times register-to-register paths only. The port budgets count
+from the mean clock arrival at the registers, which in the flat netlist
+takes in the slices' registers and moves by about 100 ps, so the ports are
+left to the top's own sign-off, where that mean is the top's. Each session
+prints WNS and TNS for setup and hold, and fails on any negative slack. It
+also counts the drivers whose nets have no parasitics. An output that drives
+no load has no wire to extract and is counted apart. With extracted SPEF the
+count of the others must be zero, because any other value means that a SPEF
+does not belong to its netlist, and a line of the annotation report that is
+not a pin fails the session. The worst endpoints and the
 worst path of each side go to ``build/checks/flat/reports/``.
 
 A run without extracted SPEF never passes. At ``CHECK_STAGE=placed`` the

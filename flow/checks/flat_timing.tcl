@@ -60,10 +60,43 @@ foreach file $missing {
 if {[llength $missing] && !$development} {
   fail "ran without SPEF for $mode $corner"
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   fail "no count of unannotated drivers in: $annotation"
 }
+
+# Count only drivers whose net has a load; an output left open has no wire to extract
+set unannotated 0
+set open_outputs 0
+set listing 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ unannotated drivers} $name]} {
+    set listing 1
+    continue
+  }
+  if {[regexp {^Found \d+ partially unannotated drivers\.$} $name]} {
+    set listing 0
+    continue
+  }
+  if {!$listing || $name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "unannotated driver '$name' is not a pin"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr open_outputs
+  } else {
+    incr unannotated
+  }
+}
+if {$unannotated + $open_outputs != $listed} {
+  fail "counted [expr {$unannotated + $open_outputs}] unannotated drivers of $listed listed"
+}
+puts "flat: $open_outputs outputs drive no load"
 puts "flat: $unannotated drivers without parasitics"
 puts "figure: flat_${mode}_${corner}_unannotated_drivers $unannotated 0 pme_top"
 if {$parasitics eq "extracted" && ![llength $missing] && $unannotated > 0} {
@@ -73,6 +106,13 @@ if {$parasitics eq "extracted" && ![llength $missing] && $unannotated > 0} {
 # Constraints of the top, with propagated clocks once the tree is built
 set ::clock_tree_built [expr {$parasitics eq "extracted"}]
 read_sdc $sdc
+
+# Time register to register only
+# The port budgets count from the mean clock arrival at the registers, which in the flat netlist
+# takes in the slices' registers and moves by about 100 ps. The ports belong to the top's own
+# sign-off, where that mean is the top's; this check covers the paths through the hierarchy.
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
 
 # Derate the SRAM by 10%, as in the slice's own constraints, since it has only a typical view
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$kit_ram_master]
