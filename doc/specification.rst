@@ -362,6 +362,22 @@ Eight macro widths take 133.8 um of that, which leaves four channels of about
 28 um for the lanes' logic and a column of about 14 um for ``R`` beside
 lane 7.
 
+Top outline
+~~~~~~~~~~~
+
+The top holds the eight slices and the northeast keep-out in three columns
+and three rows, with channels of at most 12 um, and a band of 45.1 um along
+the south edge. A slice's abstract is 259.5 x 191.2 um, 259.6 um on the
+placement grid. The die must then be at least
+
+- 2 x 2.6 + 3 x 259.6 + 2 x 11.7 = 807.4 um wide (two edge margins, three
+  columns and two channels), and
+- 45.1 + 3 x 191.2 + 2 x 11.9 + 2.2 = 644.5 um tall (the band, three rows,
+  two channels and the north margin).
+
+At 1.25:1 the width decides, so the die is 807.4 x 645.9 um, or
+0.522 mm\ :sup:`2` (run record pnr-top-05, ``reports/floorplan.txt``).
+
 Timing budget of the recurrence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

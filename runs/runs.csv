@@ -20,3 +20,7 @@ pnr-top-04,2026-12-20T01:50Z,pme_top,cts,-63.3,-292.4,10.0,,,3629.4,23335,a05c25
 pnr-top-04,2026-12-20T01:51Z,pme_top,global_route,-185.0,-15301.3,-49.2,0,,3629.4,23335,a05c25c,runs/pnr-top-04.rst
 pnr-top-04,2026-12-20T02:00Z,pme_top,route,-106.8,-877.1,-25.6,,0,3629.4,23335,a05c25c,runs/pnr-top-04.rst
 pnr-top-04,2026-12-20T02:07Z,pme_top,final,-106.9,-940.9,5.2,,0,3639.9,23554,a05c25c,runs/pnr-top-04.rst
+pnr-slice-04,2026-12-20T06:48Z,pme_slice,place,2.6,0,,,,25684.1,28634,e6cb3f5,runs/pnr-slice-04.rst
+pnr-slice-04,2026-12-20T06:49Z,pme_slice,cts,4.0,0,-4.8,,,,,e6cb3f5,runs/pnr-slice-04.rst
+pnr-slice-04,2026-12-20T06:50Z,pme_slice,global_route,-177.6,-1615.0,-13.2,0,,,,e6cb3f5,runs/pnr-slice-04.rst
+pnr-slice-04,2026-12-20T06:53Z,pme_slice,final,-29.5,-84.3,2.5,,26,,40976,e6cb3f5,runs/pnr-slice-04.rst
