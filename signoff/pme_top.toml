@@ -46,11 +46,11 @@ module = "pme_axi_slave"
 text = ["default: begin"]
 reason = "no input leads to one of the two unused state codes"
 
-# The access state machine's default item is named by its line, because the command decoder's
-# default item above it reads the same and is reached by every CLEAR_TABLES
+# The text matches only points that the runs leave unreached, so the command decoder's default
+# item, which reads the same and which every CLEAR_TABLES reaches, stays counted
 [[coverage.exclude]]
 module = "pme_registers"
-text = ["rtl/pme_registers.sv:368"]
+text = ["default: begin"]
 reason = "no input leads to the unused access state code"
 
 [[coverage.exclude]]
