@@ -155,6 +155,7 @@ module pme_tb;
     int         request_cycle;
     int         take_cycle;
     int         response_cycle;
+    int         response_edge;
   } axi_result_t;
 
   real period_ns = 0.941;
@@ -173,6 +174,11 @@ module pme_tb;
   int  pattern_bits = 192;
   logic [255:0] mask_bits = '1;
   string test_name = "";
+
+  // handshakes of the AXI master, for tests that act a set time after them
+  int read_address_edge = -1;
+  int write_accept_edge = -1;
+  int write_accept_cycle = -1;
 
   logic [31:0] rng [4];
 
@@ -223,6 +229,7 @@ module pme_tb;
   // scoreboard
   expect_t expected[$];
   Pattern  active[$];
+  Pattern  ending_with[256][$];
   int      next_tag = 0;
   int      packet_matches = 0;
   bit      scoreboard_broken = 1'b0;
@@ -275,6 +282,12 @@ module pme_tb;
   bit traffic_run = 1'b0;
   int traffic_kind = 0;
   PatternSet traffic_set;
+
+  // bit groups of the tree test, one byte value each
+  int tree_group_count = 0;
+  int tree_group_size [128];
+  int tree_group_bit [128][12];
+  bit tree_bit_used [PATTERN_BITS];
 
   // ---------------------------------------------------------------------------
   // Messages
@@ -703,6 +716,12 @@ module pme_tb;
       while (at > 0 && active[at - 1].index() > set.pattern[n].index()) at--;
       active.insert(at, set.pattern[n]);
     end
+
+    // List the patterns that each byte value can end, in ascending index
+    for (int v = 0; v < 256; v++) begin
+      ending_with[v].delete();
+      foreach (active[n]) if (active[n].position[active[n].size() - 1][v]) ending_with[v].push_back(active[n]);
+    end
   endfunction
 
   // Send the packet under construction and add its records to the scoreboard
@@ -757,11 +776,13 @@ module pme_tb;
 
     // plain search: a pattern matches where its last byte lands
     for (int i = 0; i < offset_of.size(); i++) begin
-      foreach (active[n]) begin
+      bit [7:0] last;
+      last = value_of[i];
+      foreach (ending_with[last][n]) begin
         Pattern p;
         int length;
         bit hit;
-        p = active[n];
+        p = ending_with[last][n];
         length = p.size();
         if (i + 1 < length) continue;
         hit = 1'b1;
@@ -893,6 +914,7 @@ module pme_tb;
     result.request_cycle = cycle;
     result.take_cycle = -1;
     result.response_cycle = -1;
+    result.response_edge = -1;
     control_before(address, data, strobe);
 
     forever begin
@@ -920,6 +942,7 @@ module pme_tb;
       if (response_shown && !(address_done && data_done)) fail($sformatf("write %h: response before the write was taken", address));
       if (response_shown && result.response_cycle < 0) begin
         result.response_cycle = cycle;
+        result.response_edge = axi_cycle;
         result.reset_response = axi_sees_core_reset;
       end
       axi_bready = !(response_shown && hold_left > 0);
@@ -940,6 +963,10 @@ module pme_tb;
       if (address_take || data_take) begin
         result.take_cycle = cycle;
         if (axi_sees_core_reset) result.reset_edge = 1'b1;
+        if (address_done && data_done) begin
+          write_accept_edge = axi_cycle;
+          write_accept_cycle = cycle;
+        end
       end
       if (axi_saw_axi_reset) begin
         result.aborted = 1'b1;
@@ -997,6 +1024,7 @@ module pme_tb;
     result.request_cycle = cycle;
     result.take_cycle = -1;
     result.response_cycle = -1;
+    result.response_edge = -1;
 
     forever begin
       if (!rst_axi_n) begin
@@ -1019,6 +1047,7 @@ module pme_tb;
       if (data_shown && !address_done) fail($sformatf("read %h: data before the address was taken", address));
       if (data_shown && result.response_cycle < 0) begin
         result.response_cycle = cycle;
+        result.response_edge = axi_cycle;
         result.reset_response = axi_sees_core_reset;
       end
       axi_rready = !(data_shown && hold_left > 0);
@@ -1030,6 +1059,7 @@ module pme_tb;
         address_done = 1'b1;
         result.ar_edge = axi_cycle;
         result.take_cycle = cycle;
+        read_address_edge = axi_cycle;
         if (axi_sees_core_reset) result.reset_edge = 1'b1;
       end
       if (axi_saw_axi_reset) begin
@@ -1183,6 +1213,22 @@ module pme_tb;
     writes = 0;
     set.build(skip_group);
     if (!tables_known) clear_tables();
+
+    // Clear the tables first where that saves more entry writes than the clear takes
+    if (tables_known) begin
+      int changed;
+      int set_entries;
+      changed = 0;
+      set_entries = 0;
+      for (int s = 0; s < 8; s++) begin
+        for (int v = 0; v < 256; v++) begin
+          if (set.entry[s][v] !== table_shadow[s][v]) changed++;
+          if (set.entry[s][v] !== '1) set_entries++;
+        end
+      end
+      if (changed > set_entries + 100) clear_tables();
+    end
+
     for (int s = 0; s < 8; s++) begin
       for (int v = 0; v < 256; v++) begin
         if (set.entry[s][v] !== table_shadow[s][v]) begin
@@ -1254,6 +1300,37 @@ module pme_tb;
     rst_axi_n = 1'b0;
     repeat (low_cycles) axi_mid();
     rst_axi_n = 1'b1;
+  endtask
+
+  // Hold rst_axi_n low for exactly the clk_axi edge given
+  task automatic axi_reset_at(int reset_edge);
+    while (axi_cycle < reset_edge - 1) axi_mid();
+    rst_axi_n = 1'b0;
+    axi_mid();
+    rst_axi_n = 1'b1;
+    if (axi_reset_first_edge != reset_edge)
+      fail($sformatf("AXI reset meant for clk_axi edge %0d was first seen at edge %0d", reset_edge, axi_reset_first_edge));
+  endtask
+
+  // Wait for the AXI master's next read address or write handshake
+  task automatic wait_read_address(int last_edge);
+    for (int waited = 0; read_address_edge == last_edge; waited++) begin
+      if (waited > 2000) begin
+        fail("read address not taken within 2,000 cycles");
+        return;
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic wait_write_accept(int last_edge);
+    for (int waited = 0; write_accept_edge == last_edge; waited++) begin
+      if (waited > 2000) begin
+        fail("write not taken within 2,000 cycles");
+        return;
+      end
+      @(negedge clk_core);
+    end
   endtask
 
   task automatic power_on_reset();
@@ -1760,6 +1837,25 @@ module pme_tb;
       if (latency_max > 20) fail($sformatf("latency %0d cycles exceeds 20", latency_max));
     end
 
+    // M holds one bit at a time and the FIFO has room for all six entries, so no beat waits
+    note("latency: six beats in a row with one match each");
+    for (int s = 0; s < 8; s++) begin
+      packet_begin(64);
+      for (int b = 1; b <= 6; b++) packet_put(8 * b + (3 * b + s) % 8, $sformatf("L%0d!", s));
+      packet_send(0);
+      drain(500);
+    end
+
+    // A beat without matches commits while M is busy with two
+    note("latency: a beat with two matches, then beats without any");
+    for (int s = 0; s < 8; s++) begin
+      packet_begin(64);
+      packet_put(10, $sformatf("L%0d!", s));
+      packet_put(13, $sformatf("L%0d!", s));
+      packet_send(0);
+      drain(500);
+    end
+
     // Single matches never find M busy, so no beat is read again
     reg_expect(REG_REJECTS, 0);
     disable_scan();
@@ -1922,6 +2018,119 @@ module pme_tb;
     if (value == rejects_before) fail("REJECTS did not count after beats with many matches");
     expect_counters();
     disable_scan();
+
+    test_tree_positions();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Match positions over the whole of M
+
+  // Record a group of pattern bits. An exclusive group is left out if any of its bits is taken.
+  function automatic void tree_group(int bits[$], bit exclusive);
+    if (exclusive) begin
+      foreach (bits[i]) if (tree_bit_used[bits[i]]) return;
+    end
+    foreach (bits[i]) begin
+      tree_bit_used[bits[i]] = 1'b1;
+      tree_group_bit[tree_group_count][i] = bits[i];
+    end
+    tree_group_size[tree_group_count] = bits.size();
+    tree_group_count++;
+  endfunction
+
+  // First free pattern bit at or above a bit, wrapping at the top
+  function automatic int tree_free_bit(int start);
+    for (int d = 0; d < PATTERN_BITS; d++) begin
+      if (!tree_bit_used[(start + d) % PATTERN_BITS]) begin
+        tree_bit_used[(start + d) % PATTERN_BITS] = 1'b1;
+        return (start + d) % PATTERN_BITS;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Split the pattern bits into groups of one to three. Pairs inside one 16-bit group end on every
+  // low index, and pairs across groups share one. Triples and further pairs take spans of 1 to
+  // 128 bits, so that the pairs and triples split at every level of the trees over M.
+  function automatic void plan_tree_groups();
+    foreach (tree_bit_used[b]) tree_bit_used[b] = 1'b0;
+    tree_group_count = 0;
+    for (int l = 1; l < 16; l++) tree_group('{16 * ((5 * l) % 12) + l - 1, 16 * ((5 * l) % 12) + l}, 1'b1);
+    for (int l = 0; l < 16; l++) begin
+      int low_group;
+      int high_group;
+      low_group = (3 * l + 1) % 12;
+      high_group = (low_group + 1 + l % 11) % 12;
+      tree_group('{16 * low_group + l, 16 * high_group + l}, 1'b1);
+    end
+    for (int k = 0; k < 20; k++) begin
+      int first;
+      int second;
+      int third;
+      first = tree_free_bit((61 * k) % PATTERN_BITS);
+      second = tree_free_bit(first + (1 << (k % 8)));
+      third = tree_free_bit(second + (1 << ((k / 8 + 3 * k) % 8)));
+      tree_group('{first, second, third}, 1'b0);
+    end
+    for (int k = 0; k < 20; k++) begin
+      int first;
+      int second;
+      first = tree_free_bit((37 * k + 11) % PATTERN_BITS);
+      second = tree_free_bit(first + (1 << (k % 8)));
+      tree_group('{first, second}, 1'b0);
+    end
+    for (int b = 0; b < PATTERN_BITS; b++) if (!tree_bit_used[b]) tree_group('{b}, 1'b0);
+
+    // four bits in one 16-bit group, four in the end words, and one in every 16-bit group
+    tree_group('{113, 116, 121, 126}, 1'b0);
+    tree_group('{0, 63, 128, 191}, 1'b0);
+    tree_group('{3, 24, 45, 50, 71, 92, 97, 118, 139, 144, 165, 186}, 1'b0);
+  endfunction
+
+  // Every pattern bit of every slice is a one-byte pattern, matched by the value of each group
+  // that holds the bit. Each group is sent alone in every lane in turn, then several share a beat.
+  task automatic test_tree_positions();
+    PatternSet set;
+    string classes [PATTERN_BITS];
+    plan_tree_groups();
+    foreach (classes[b]) classes[b] = "";
+    for (int g = 0; g < tree_group_count; g++)
+      for (int i = 0; i < tree_group_size[g]; i++)
+        classes[tree_group_bit[g][i]] = {classes[tree_group_bit[g][i]], $sformatf("\\x%02x", g)};
+    set = new();
+    for (int s = 0; s < 8; s++)
+      for (int b = 0; b < PATTERN_BITS; b++) void'(set.add_at({"[", classes[b], "]"}, 0, s, b));
+
+    // Write each value to all slices in turn, so that the slices share one staging load
+    set.build(0);
+    if (!tables_known) clear_tables();
+    for (int v = 0; v < tree_group_count; v++)
+      for (int s = 0; s < 8; s++)
+        if (set.entry[s][v] !== table_shadow[s][v]) write_entry(s, v, set.entry[s][v]);
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    sink_mode = SINK_HIGH;
+    gap_percent = 0;
+
+    note($sformatf("tree: %0d bit groups, each alone in every lane of a packet", tree_group_count));
+    for (int g = 0; g < tree_group_count; g++) begin
+      packet_begin(64);
+      for (int lane = 0; lane < 8; lane++) packet_byte[9 * lane] = 8'(g);
+      packet_send(0);
+      while (word_queue.size() > 32) @(negedge clk_core);
+    end
+    drain(40000);
+
+    note("tree: groups in several lanes of one beat");
+    packet_begin(64);
+    for (int o = 0; o < 64; o++) packet_byte[o] = 8'((o * 7 + o / 8) % tree_group_count);
+    packet_send(0);
+    drain(8000);
+    note($sformatf("tree: %0d records", records_taken));
+    expect_counters();
+    disable_scan();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1966,6 +2175,36 @@ module pme_tb;
     expect_entry(3, 8'h7E, 1, '1);
     if (expected.size() == 0) fail("dr4: the burst ended before the table accesses did");
     else note($sformatf("dr4: table accesses done with %0d records still to come", expected.size()));
+    drain(20000);
+
+    // Mark the bits above the last pattern of each slice with a different value in every word of
+    // B and E. Their table bits are all ones and no pattern starts above them, so the marks change
+    // no match.
+    note("dr4: every word of B and E of every slice read back during traffic");
+    for (int s = 0; s < 8; s++) begin
+      logic [255:0] above;
+      logic [255:0] mark;
+      above = '0;
+      for (int b = set.next_bit[s]; b < PATTERN_BITS; b++) above[b] = 1'b1;
+      for (int w = 0; w < 8; w++) mark[32 * w +: 32] = rand32(0);
+      write_boundary(s, set.boundary[s] | (mark & above));
+      for (int w = 0; w < 8; w++) mark[32 * w +: 32] = rand32(0);
+      write_report(s, report_shadow[s] | (mark & above));
+    end
+    traffic_set = set;
+    traffic_kind = 1;
+    traffic_run = 1'b1;
+    fork
+      traffic();
+      begin
+        for (int s = 0; s < 8; s++) begin
+          expect_mask(TARGET_B, s, boundary_shadow[s]);
+          expect_mask(TARGET_E, s, report_shadow[s]);
+        end
+        if (expected.size() == 0) fail("dr4: the traffic ended before the mask reads did");
+        traffic_run = 1'b0;
+      end
+    join
     drain(20000);
     sink_mode = SINK_HIGH;
     expect_counters();
@@ -2107,6 +2346,47 @@ module pme_tb;
       fail($sformatf("%0d words taken behind a held match at beat 12, expected 257", accepted));
     sink_mode = SINK_HIGH;
     drain(4000);
+    expect_counters();
+    disable_scan();
+
+    fill_beat_queues();
+  endtask
+
+  // Byte E0+s matches only in slice s and byte F0 in every slice. Every beat of a packet holds one
+  // of them, in a lane that moves from beat to beat, so that a beat lost or read twice from a
+  // queue shows as a missing or repeated record.
+  task automatic fill_beat_queues();
+    PatternSet set;
+    int words_before;
+    set = new();
+    for (int s = 0; s < 8; s++) begin
+      void'(set.add_at("\\xf0", 0, s, 5 + 9 * s));
+      void'(set.add_at($sformatf("\\x%02x", 8'hE0 + s), 0, s, 120 + 9 * s));
+    end
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hDF);
+    enable_scan();
+    gap_percent = 0;
+
+    // Stall one slice at a time behind its held matches, then all of them
+    for (int s = 0; s <= 8; s++) begin
+      note($sformatf("queues: output held low, matches in %0s", s == 8 ? "every slice" : $sformatf("slice %0d alone", s)));
+      sink_mode = SINK_LOW;
+      packet_begin(8 * 48);
+      for (int b = 0; b < 48; b++) packet_byte[8 * b + (3 * b + s) % 8] = (s == 8) ? 8'hF0 : 8'(8'hE0 + s);
+      packet_send(0);
+      words_before = words_accepted;
+      wait_cycles(160);
+      if (in_ready !== 1'b0) fail("queues: in_ready still high 160 cycles into an output stall with a match in every beat");
+      if (words_accepted - words_before >= 24) fail("queues: the whole packet was taken while the output was held low");
+
+      // release in short bursts, so that the queues are read while they fill again
+      sink_mode = SINK_BURSTY;
+      sink_stall_max = 12;
+      drain(6000);
+    end
+    sink_mode = SINK_HIGH;
     expect_counters();
     disable_scan();
   endtask
@@ -2450,6 +2730,11 @@ module pme_tb;
     int read_okay;
     int read_refused;
     int taken;
+    logic [255:0] kept [8];
+    logic [255:0] found;
+    int answered_okay;
+    int answered_error;
+    int error_written;
 
     set = reset_set();
     load_patterns(set, 0);
@@ -2553,14 +2838,115 @@ module pme_tb;
     first_access_after_core_reset(1'b1);
     first_access_after_core_reset(1'b0);
 
+    // Entry 5D of every slice holds its own value. Bits 15:0, where the patterns of this run lie,
+    // stay set in every value written, so that the entries never match.
+    note("dr6: core reset 0 to 11 core cycles after a WRITE_ENTRY handshake, entry 5D loaded in every slice");
+    for (int s = 0; s < 8; s++) begin
+      for (int w = 0; w < 8; w++) kept[s][32 * w +: 32] = rand32(0);
+      kept[s][15:0] = '1;
+      write_entry(s, 8'h5D, kept[s]);
+    end
+    answered_okay = 0;
+    answered_error = 0;
+    error_written = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      int slice;
+      int lane;
+      int last_edge;
+      int seen_edge;
+      slice = offset % 8;
+      lane = (3 * offset) % 8;
+      for (int w = 0; w < 8; w++) staged[32 * w +: 32] = rand32(0);
+      staged[15:0] = '1;
+      stage(staged);
+
+      // hold bready for three cycles, so that a response raised before the reset is held across it
+      last_edge = write_accept_edge;
+      response_hold = 3;
+      fork
+        axi_write_full(REG_COMMAND, command_word(OP_WRITE_ENTRY, slice, 8'h5D), 4'hF, 0, result);
+        begin
+          wait_write_accept(last_edge);
+          while (cycle < write_accept_cycle + offset) @(negedge clk_core);
+          rst_core_n = 1'b0;
+          wait_cycles(4);
+          rst_core_n = 1'b1;
+        end
+      join
+      response_hold = 0;
+      wait_cycles(3);
+      seen_edge = reset_seen_first_edge;
+
+      // the response follows the done that the AXI side saw first
+      read_select(TARGET_TABLE, lane, slice, 8'h5D, content);
+      if (trace) $display("%8d  dr6 entry write %0d: taken at %0d, answered %b at %0d, reset seen from %0d", cycle, offset,
+                          write_accept_edge, result.resp, result.response_edge, seen_edge);
+      if (result.aborted) begin
+        fail("dr6: WRITE_ENTRY abandoned across a core reset");
+      end else if (result.response_edge >= 0 && result.response_edge < seen_edge && result.resp !== OKAY) begin
+        fail($sformatf("dr6: WRITE_ENTRY answered at clk_axi edge %0d, before the AXI side saw the reset at %0d, with %b",
+                       result.response_edge, seen_edge, result.resp));
+      end
+      if (result.resp === OKAY) begin
+        answered_okay++;
+        if (content !== staged)
+          fail($sformatf("dr6: WRITE_ENTRY to slice %0d answered OKAY, lane %0d reads %h, expected %h", slice, lane,
+                         content, staged));
+      end else begin
+        answered_error++;
+        if (content === staged) error_written++;
+        else if (content !== kept[slice])
+          fail($sformatf("dr6: WRITE_ENTRY to slice %0d answered SLVERR, lane %0d reads %h, neither old %h nor new %h",
+                         slice, lane, content, kept[slice], staged));
+      end
+
+      // the other lane copies agree
+      for (int other = 1; other < 8; other++) begin
+        logic [31:0] word;
+        int w;
+        w = (offset + other) % 8;
+        reg_write(REG_READ_SELECT, select_word(TARGET_TABLE, (lane + other) % 8, slice, 8'h5D));
+        reg_read(REG_READ + 16'(4 * w), word);
+        if (word !== content[32 * w +: 32])
+          fail($sformatf("dr6: slice %0d entry 5D word %0d reads %h in lane %0d and %h in lane %0d", slice, w, word,
+                         (lane + other) % 8, content[32 * w +: 32], lane));
+      end
+      kept[slice] = content;
+      table_shadow[slice][8'h5D] = content;
+    end
+
+    // Only the addressed slice may have changed
+    for (int s = 0; s < 8; s++) begin
+      read_select(TARGET_TABLE, (s + 5) % 8, s, 8'h5D, content);
+      if (content !== kept[s])
+        fail($sformatf("dr6: entry 5D of slice %0d reads %h after the sweep, expected %h", s, content, kept[s]));
+    end
+    note($sformatf("dr6: entry writes against a core reset: %0d OKAY, %0d SLVERR of which %0d had written the entry",
+                   answered_okay, answered_error, error_written));
+    if (answered_okay == 0 || answered_error == 0) fail("dr6: the sweep of entry writes missed OKAY or SLVERR");
+
+    // Write the entry again before scanning, with the marker pattern's bit cleared
+    note("dr6: entry 5D of slice 3 written again, read back in every lane and found by the scan");
+    set = reset_set();
+    void'(set.add_at("\\x5d", 0, 3, 100));
+    found = kept[3];
+    found[100] = 1'b0;
+    clear_status();
+    write_entry(3, 8'h5D, found);
+    for (int lane = 0; lane < 8; lane++) expect_entry(3, 8'h5D, lane, found);
+    use_patterns(set);
+
     note("dr6: scanning after the resets");
     write_entry(2, 8'hEE, '1);
-    clear_status();
+    set.build(0);
     load_masks(set);
     enable_scan();
     sink_mode = SINK_RANDOM;
     sink_percent = 70;
     for (int n = 0; n < 16; n++) make_mixed_packet(set, 150);
+    packet_begin(40);
+    for (int o = 3; o < 40; o += 5) packet_byte[o] = 8'h5D;
+    packet_send(0);
     drain(6000);
     sink_mode = SINK_HIGH;
     expect_counters();
@@ -2581,6 +2967,8 @@ module pme_tb;
     int release_edge;
     int effect;
     int no_effect;
+    logic [255:0] entry_a;
+    logic [255:0] entry_b;
 
     set = reset_set();
     load_patterns(set, 0);
@@ -2669,6 +3057,103 @@ module pme_tb;
             fail($sformatf("read in the first cycle after an AXI reset returns %h, response %b", read_value, result.resp));
           if (trace) $display("%8d  read after an AXI reset taken at edge r + %0d", cycle, result.ar_edge - release_edge);
         end
+
+        // Entries A and B of slice 4 differ in every word. Slice 4 reports nothing in this run.
+        note("axi reset: a table read abandoned 1 to 8 clk_axi cycles after its address was taken");
+        for (int w = 0; w < 8; w++) begin
+          entry_a[32 * w +: 32] = rand32(0);
+          entry_b[32 * w +: 32] = ~entry_a[32 * w +: 32];
+        end
+        write_entry(4, 8'hA1, entry_a);
+        write_entry(4, 8'hB2, entry_b);
+        for (int delay = 1; delay <= 8; delay++) begin
+          for (int variant = 0; variant < 2; variant++) begin
+            int lane;
+            int word;
+            int last_edge;
+            lane = (delay + 3 * variant) % 8;
+            word = (delay + variant) % 8;
+            reg_write(REG_READ_SELECT, select_word(TARGET_TABLE, lane, 4, 8'hA1));
+
+            // hold rready low, so that the read is still open at the reset
+            last_edge = read_address_edge;
+            response_hold = 1000;
+            fork
+              axi_read_full(REG_READ + 16'(4 * word), read_result, read_value);
+              begin
+                wait_read_address(last_edge);
+                axi_reset_at(read_address_edge + delay);
+              end
+            join
+            response_hold = 0;
+            if (!read_result.aborted) fail("axi reset: the table read completed across the reset");
+            if (trace) $display("%8d  table read taken at edge %0d, data first shown at %0d, AXI reset at %0d", cycle,
+                                read_result.ar_edge, read_result.response_edge, axi_reset_first_edge);
+
+            // present the next transfer in the first clk_axi cycle after the reset
+            axi_mid();
+            if (variant == 0) begin
+              axi_read_full(REG_ID, result, read_value);
+              if (result.aborted || result.resp !== OKAY || read_value !== ID_VALUE)
+                fail($sformatf("axi reset %0d cycles into a table read: ID reads %h, response %b (A's word %0d is %h)",
+                               delay, read_value, result.resp, word, entry_a[32 * word +: 32]));
+            end else begin
+              axi_write_full(REG_READ_SELECT, select_word(TARGET_TABLE, lane, 4, 8'hB2), 4'hF, 0, result);
+              if (result.aborted || result.resp !== OKAY)
+                fail($sformatf("axi reset %0d cycles into a table read: READ_SELECT write answers %b", delay, result.resp));
+              reg_read(REG_READ + 16'(4 * word), read_value);
+              if (read_value !== entry_b[32 * word +: 32])
+                fail($sformatf("axi reset %0d cycles into a table read of A: READ%0d of B is %h, expected %h (A's is %h)",
+                               delay, word, read_value, entry_b[32 * word +: 32], entry_a[32 * word +: 32]));
+            end
+            reg_expect_mask(REG_STATUS, 32'h1, 32'h1);
+            clear_status();
+          end
+        end
+
+        note("axi reset: WRITE_ENTRY abandoned 1 to 8 clk_axi cycles after its address and data were taken");
+        for (int delay = 1; delay <= 8; delay++) begin
+          logic [255:0] content;
+          int last_edge;
+          for (int w = 0; w < 8; w++) content[32 * w +: 32] = rand32(0);
+          stage(content);
+
+          // hold bready low, so that the write is still open at the reset
+          last_edge = write_accept_edge;
+          response_hold = 1000;
+          fork
+            axi_write_full(REG_COMMAND, command_word(OP_WRITE_ENTRY, 4, 8'hC3), 4'hF, 0, result);
+            begin
+              wait_write_accept(last_edge);
+              axi_reset_at(write_accept_edge + delay);
+            end
+          join
+          response_hold = 0;
+          if (!result.aborted) fail("axi reset: WRITE_ENTRY completed across the reset");
+
+          // present the next transfer in the first clk_axi cycle after the reset
+          axi_mid();
+          if (delay % 2) begin
+            axi_read_full(REG_ID, read_result, read_value);
+            if (read_result.aborted || read_result.resp !== OKAY || read_value !== ID_VALUE)
+              fail($sformatf("axi reset %0d cycles into WRITE_ENTRY: the next read of ID returns %h, response %b",
+                             delay, read_value, read_result.resp));
+          end else begin
+            value = rand32(0);
+            axi_write_full(REG_STAGING + 16'h1C, value, 4'hF, 0, read_result);
+            if (read_result.aborted || read_result.resp !== OKAY)
+              fail($sformatf("axi reset %0d cycles into WRITE_ENTRY: the next write answers %b", delay, read_result.resp));
+            else staging_shadow[7] = value;
+            reg_expect(REG_STAGING + 16'h1C, staging_shadow[7]);
+          end
+
+          // a write taken before the reset edge takes effect
+          table_shadow[4][8'hC3] = content;
+          expect_entry(4, 8'hC3, delay % 8, content);
+          reg_expect_mask(REG_STATUS, 32'h1, 32'h1);
+          clear_status();
+        end
+
         reg_expect(REG_CONTROL, 32'h1);
         clear_status();
         wait_cycles(200);
@@ -2773,7 +3258,8 @@ module pme_tb;
     scoreboard_broken = 1'b0;
     case (name)
       "workload", "random":                 test_deadline = cycle + 60000;
-      "dr1_match_burst", "dr7_core_reset":  test_deadline = cycle + 40000;
+      "dr1_match_burst":                    test_deadline = cycle + 100000;
+      "dr7_core_reset":                     test_deadline = cycle + 40000;
       default:                              test_deadline = cycle + 25000;
     endcase
     case (name)
