@@ -346,6 +346,18 @@ Latency
 The limit is 20 cycles without contention. The bench measures it
 (``FIGURE latency_cycles``).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit fd30a7c. The whole sign-offs of both levels,
+the flat timing across the hierarchy and the bench's runs for DR-1 to DR-7
+and DR-18 to DR-20 ran on it. The timing misses that remain lie in the
+layout (runs/pnr-slice-04, runs/pnr-top-05) and the mutant misses in the
+bench. From here an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit. The die that the slices' 53% start utilization gives for the top is
+807.4 x 645.9 um (0.522 mm\ :sup:`2`), derived under Top outline below.
+
 Sizes and margins
 -----------------
 

@@ -137,3 +137,10 @@ wire is involved, and the macros have no layout in the GDS. The
 global route still overflows heavily before it converges, so the repaired
 global route reads far worse than the routed layout. Sign-off's figures for
 this layout are in runs/signoff-pme_slice.rst.
+
+A later trial (not adopted, no commit) moved the threshold swap into the
+routed repair stage ahead of its slew repair and opened the masks' kept
+nets to that repair as well. On the same routed database it left 7 pins
+over the slew limit at SS (worst 385 ps, against 18 pins and 448 ps) and
+setup at -21.9 ps in a partial sign-off run; it was not adopted because
+the top's whole run was then reading this layout.

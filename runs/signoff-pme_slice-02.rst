@@ -41,3 +41,23 @@ a partial run on that commit's layout reads the new figures
 The surviving mutants sit in the encoder's three-or-more tree
 (pme_slice_encoder.sv:32 and :37), the lane counts' pair trees
 (pme_slice_vector_count.sv:27) and one match bit (pme_slice_compute.sv:85).
+
+Partial run on the later layout
+-------------------------------
+
+``signoff run signoff/pme_slice.toml --only slack,electrical,sdc`` on the
+layout of commit 95e08cb (pnr-slice-04, inputs at 20 ps minimum in both
+modes):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 18 pins over; worst cross_383_3_buffer/A 0.4477 ns (at most 0.32)
+         fail slew/func/TT: 5 pins over; fail slew/func/FF: 5 pins over (and the same in shift)
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.020689 ns, u_config.boundary[142] to u_match.flag_multi[15];
+              73 of 10965 endpoints miss, by 0.3529 ns in all
+
+Hold now meets in both modes at every corner. The slew misses sit on a net
+of the masks, whose kept nets the routed repair did not open for its slew
+repair, and on cells that the threshold swap slowed after that repair.
