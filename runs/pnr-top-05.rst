@@ -50,6 +50,18 @@ Result
      - +5.1
      - 15 failing ends, 24,566 cells, 21.6% SLVT
 
+Longest paths between the top and a slice at placement, by reach
+(``reports/place_slices.rpt``)::
+
+   slack_ps  reach_um  startpoint                           endpoint
+     147.4     824.3   u_broadcast.slice_beat_number[0]     u_slice7/beat_number[0]
+     146.4     819.0   u_broadcast.slice_beat_number[6]     u_slice7/beat_number[6]
+     164.9     744.0   u_broadcast.slice_beat_data[44]      u_slice7/beat_data[44]
+     192.6     725.2   u_broadcast.slice_beat_valid         u_slice7/beat_valid
+
+The scan inputs to the east slices were the only ends under 100 ps at
+placement (+90.7 ps for ``scan_in[54]``).
+
 Every failing end at the last stage is a scan input on its way to
 ``u_slice3``, the east slice of the bottom row, in the functional mode::
 

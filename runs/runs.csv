@@ -24,3 +24,7 @@ pnr-slice-04,2026-12-20T06:48Z,pme_slice,place,2.6,0,,,,25684.1,28634,e6cb3f5,ru
 pnr-slice-04,2026-12-20T06:49Z,pme_slice,cts,4.0,0,-4.8,,,,,e6cb3f5,runs/pnr-slice-04.rst
 pnr-slice-04,2026-12-20T06:50Z,pme_slice,global_route,-177.6,-1615.0,-13.2,0,,,,e6cb3f5,runs/pnr-slice-04.rst
 pnr-slice-04,2026-12-20T06:53Z,pme_slice,final,-29.5,-84.3,2.5,,26,,40976,e6cb3f5,runs/pnr-slice-04.rst
+pnr-top-05,2026-12-20T07:28Z,pme_top,place,31.8,0,-30.1,,,,,76af52e,runs/pnr-top-05.rst
+pnr-top-05,2026-12-20T07:29Z,pme_top,cts,0.7,0,10.1,,,3742.4,24372,76af52e,runs/pnr-top-05.rst
+pnr-top-05,2026-12-20T07:30Z,pme_top,global_route,-146.5,,-83.3,,,,,76af52e,runs/pnr-top-05.rst
+pnr-top-05,2026-12-20T07:36Z,pme_top,final,-41.6,-270.7,5.1,,0,3748.6,24566,76af52e,runs/pnr-top-05.rst
