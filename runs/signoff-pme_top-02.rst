@@ -4,7 +4,11 @@ signoff-pme_top-02: whole sign-off of the routed top
 ``signoff run signoff/pme_top.toml -j 8 --record`` on a clean checkout of
 commit 65ecad7, with the layouts of run records pnr-slice-04 (slice, commit
 95e08cb) and pnr-top-05 (top, commit 76af52e). It started at 08:00 UTC,
-alongside partial runs and the project's own checks.
+alongside partial runs and the project's own checks. When this record was
+written, at 10:40 UTC, the checks below had reported; routing, IR drop, DRC,
+clocks, sdc, constrained, exceptions and levels had not (the run was in its
+KLayout decks), so the run has no verdict and wrote no row to
+runs/signoff.csv.
 
 .. code-block:: text
 
