@@ -229,7 +229,7 @@ requirements against the same rules.
        clock ports, variation included, and the constraints add 25 ps to
        the setup and hold uncertainty of every path between the domains
        in both modes.
-     - Top-level sign-off timing in both modes (``runs/signoff-pme_top``)
+     - Top-level sign-off timing in both modes (``runs/signoff-pme_top-02``: hold met at every corner)
 
 Noted without a fault
 ---------------------

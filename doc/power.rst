@@ -76,5 +76,6 @@ The drop is judged at the power of the functional workload of the top, with
 each slice at the power of its own sign-off run, and must stay within 2% on
 each rail. An estimate on the placed top, with each slice taken as 0.12 W at
 SS, dropped 1.05% on VDD and 1.27% on VSS (run record pnr-top-01). The
-figure of the routed top comes from its sign-off run
-(runs/signoff-pme_top).
+figure of the routed top comes from its whole sign-off run, whose IR check
+had not reported when runs/signoff-pme_top-02 was written. The slice's own
+drop is 0.62% on VDD and 0.60% on VSS (runs/signoff-pme_slice-02).
