@@ -1313,20 +1313,10 @@ module pme_tb;
   endtask
 
   // Wait for the AXI master's next read address or write handshake
-  task automatic wait_read_address(int last_edge);
-    for (int waited = 0; read_address_edge == last_edge; waited++) begin
+  task automatic wait_handshake(bit write, int last_edge);
+    for (int waited = 0; (write ? write_accept_edge : read_address_edge) == last_edge; waited++) begin
       if (waited > 2000) begin
-        fail("read address not taken within 2,000 cycles");
-        return;
-      end
-      @(negedge clk_core);
-    end
-  endtask
-
-  task automatic wait_write_accept(int last_edge);
-    for (int waited = 0; write_accept_edge == last_edge; waited++) begin
-      if (waited > 2000) begin
-        fail("write not taken within 2,000 cycles");
+        fail(write ? "write not taken within 2,000 cycles" : "read address not taken within 2,000 cycles");
         return;
       end
       @(negedge clk_core);
@@ -2866,7 +2856,7 @@ module pme_tb;
       fork
         axi_write_full(REG_COMMAND, command_word(OP_WRITE_ENTRY, slice, 8'h5D), 4'hF, 0, result);
         begin
-          wait_write_accept(last_edge);
+          wait_handshake(1'b1, last_edge);
           while (cycle < write_accept_cycle + offset) @(negedge clk_core);
           rst_core_n = 1'b0;
           wait_cycles(4);
@@ -3081,7 +3071,7 @@ module pme_tb;
             fork
               axi_read_full(REG_READ + 16'(4 * word), read_result, read_value);
               begin
-                wait_read_address(last_edge);
+                wait_handshake(1'b0, last_edge);
                 axi_reset_at(read_address_edge + delay);
               end
             join
@@ -3124,7 +3114,7 @@ module pme_tb;
           fork
             axi_write_full(REG_COMMAND, command_word(OP_WRITE_ENTRY, 4, 8'hC3), 4'hF, 0, result);
             begin
-              wait_write_accept(last_edge);
+              wait_handshake(1'b1, last_edge);
               axi_reset_at(write_accept_edge + delay);
             end
           join
