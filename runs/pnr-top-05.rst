@@ -90,7 +90,7 @@ Not done
 
 The scan inputs to the east slices miss the functional port budget; the
 view's pessimism at the slice pins is not yet understood. The whole sign-off
-on this layout is in runs/signoff-pme_top.rst.
+on this layout is in runs/signoff-pme_top-02.rst.
 
 A trial of the top's flow with every port but the scan ports buffered and
 the buffers kept out of the repairs (342 buffers) placed at +30.5 ps; it was
