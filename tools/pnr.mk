@@ -118,7 +118,7 @@ route-slice: groute-slice
 
 # Repair on the extracted wires of the routed slice, with the touched nets routed again
 SLICE_ECO_INPUTS = $(SLICE_PNR)/route.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
-	flow/common/checks.tcl flow/slice/eco.tcl
+	flow/common/checks.tcl flow/common/vt_recover.tcl flow/slice/eco.tcl
 
 eco-slice: route-slice
 	$(call stage,$(SLICE_PNR)/eco.stamp,$(SLICE_ECO_INPUTS),$(PNR_VERSION),$(SLICE_PNR)/eco.odb,\
