@@ -44,7 +44,7 @@ proc vt_recover {margin rounds} {
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       set twin [vt_lvt_twin $master]
-      if {$twin eq "NULL" || [$inst isDoNotTouch]} {
+      if {$twin eq "NULL" || [$inst isDoNotTouch] || [vt_drives_clock $inst]} {
         continue
       }
       if {[vt_output_slack $inst 180.0] > $margin} {
@@ -82,4 +82,50 @@ proc vt_slvt_share {} {
     }
   }
   return [list $slvt $cells]
+}
+
+# Return the LVT twin's SLVT twin of a master, or NULL
+proc vt_slvt_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+# Return 1 where an instance drives a clock net: the trees keep their cells
+proc vt_drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Swap LVT cells to SLVT where an output's setup slack is below a margin, a round at a time.
+# The swap keeps each cell's footprint and pins, so the routes stand. A clock buffer whose
+# output's worst path misses takes its twin too, which brings that branch's launch forward.
+# Returns the cells swapped.
+proc vt_speedup {margin rounds} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set twin [vt_slvt_twin [$inst getMaster]]
+      if {$twin eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      if {[vt_output_slack $inst 1e9] < $margin} {
+        $inst swapMaster $twin
+        incr swapped
+      }
+    }
+    puts "vt: round $round swapped $swapped LVT cells under $margin ps to SLVT"
+    incr total $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $total
 }

@@ -2,13 +2,16 @@
 
 source [file dirname [info script]]/settings.tcl
 source $flow_root/flow/common/checks.tcl
+source $flow_root/flow/common/vt_recover.tcl
 set_thread_count $thread_count
 set reports $build_dir/reports
 set eco_dir $build_dir/eco
 file mkdir $reports $eco_dir
 set stage_start [clock seconds]
 
-# Return each signal net's pins with their places, to find the nets that the repair touches
+# Return each signal net's pins with their places, to find the nets that the repair touches.
+# A master is named without its threshold flavour, since a swap of flavour keeps the footprint
+# and the pins, and so needs no new wires.
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -18,7 +21,8 @@ proc net_pins {block} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
+      regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] {} footprint
+      lappend list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] $footprint
     }
     dict set pins [$net getName] [lsort $list]
   }
@@ -50,59 +54,160 @@ foreach corner $repair_corners {
   read_spef -corner $corner $eco_dir/routed.spef
 }
 eco_slack "routed"
-set before [net_pins $block]
 
-# Repair slew and hold on the extracted wires
-# Setup is left alone: its repair touched 4,000 nets, whose new routes took more than the
-# repair had won. The scan enable is left free, as in the earlier repairs, so that shift
-# paths get their hold. Hold keeps 5 ps, since the wires are the router's own from here on.
-set eco_hold_margin 5
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-global_route -start_incremental
-repair_design -slew_margin 10 {*}[tool_option repair_design]
+# Swap SLVT cells back to LVT where the extracted paths have room
+# The repairs on the global routes use SLVT freely, against the share limit of 32%. The swap
+# comes ahead of the slew repair, so that the repair sees the slower cells' slews.
+lassign [vt_slvt_share] slvt cells
+puts "eco: SLVT $slvt of $cells cells before the swap"
+vt_recover 30.0 3
+lassign [vt_slvt_share] slvt cells
+puts "eco: SLVT $slvt of $cells cells after the swap, [format %.1f [expr {100.0 * $slvt / $cells}]]%"
+eco_slack "swapped"
 
-# Open the nets of the masks and R for the hold repair
-# The scan chains join their registers' outputs, so a shift input can hang on a net that the
-# earlier repairs were kept off. The hold repair only buffers such a shift input.
-set kept_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    lappend kept_nets $net
-    $net setDoNotTouch 0
-  }
-}
-repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_option repair_timing]
-foreach net $kept_nets {
-  $net setDoNotTouch 1
-}
-puts "eco: [llength $kept_nets] kept nets opened for the hold repair"
-detailed_placement
-check_placement -verbose
-
-# Take the wires off every net whose cells were added, resized or moved
-set after [net_pins $block]
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Repair slew and hold on the routed wires
+# The masks' nets are kept through the earlier repairs so that their structure stands; here
+# their slews and the shift inputs that hang on them need buffers too. The scan chains join
+# the registers' outputs, so a shift input can hang on such a net. Setup is left alone: its
+# repair touched 4,000 nets, whose new routes took more than the repair had won. The scan
+# enable is left free, as in the earlier repairs, so that shift paths get their hold. Hold
+# keeps 5 ps, since the wires are the router's own from here on.
+proc eco_repair {slew_margin} {
+  global block
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend kept_nets $net
+      $net setDoNotTouch 0
     }
-    incr touched
+  }
+  puts "eco: [llength $kept_nets] kept nets opened for the repairs"
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  repair_design -slew_margin $slew_margin {*}[tool_option repair_design]
+  repair_timing -hold -hold_margin 5 {*}[tool_option repair_timing]
+  foreach net $kept_nets {
+    $net setDoNotTouch 1
   }
 }
-puts "eco: $touched nets to route again"
-global_route -end_incremental
-read_sdc $func_sdc
 
-# Route the touched nets
-detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
-  -output_drc $reports/eco_drc.rpt -verbose 1 {*}[tool_option detailed_route]
+# Drive each net that is over its slew limit on the extracted wires with the next stronger
+# buffer or inverter
+# repair_design reckons a net's slew from its global route, and a few nets that it buffers
+# come out of detailed routing longer than that (up to 395 ps against the kit's 320 ps on the
+# first layouts of this stage). Their drivers are buffers that the repairs added.
+proc eco_upsize {limit_ps} {
+  global block
+  set ladders {
+    {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  }
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit_ps} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && $driver ne ""} {
+          dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+      }
+    }
+  }
+  set upsized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    set stronger ""
+    if {![$inst isDoNotTouch] && [regexp {^([A-Z]+x[0-9a-z]+)_(ASAP7_75t_S?L)$} $master -> base vt]} {
+      foreach ladder $ladders {
+        set index [lsearch -exact $ladder $base]
+        if {$index >= 0 && $index + 1 < [llength $ladder]} {
+          set stronger [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]_$vt]
+        }
+      }
+    }
+    if {$stronger eq "" || $stronger eq "NULL"} {
+      puts "eco: $name ($master) drives a net over its slew limit and has no stronger twin"
+      continue
+    }
+    $inst swapMaster $stronger
+    incr upsized
+  }
+  puts "eco: [dict size $drivers] drivers of nets over [format %.0f $limit_ps] ps, $upsized upsized"
+}
+
+# One round of edits on the routed slice, with the touched nets routed again
+proc eco_round {round edit} {
+  global block func_sdc reports kit_dir eco_dir repair_corners min_route_layer max_route_layer
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $eco_dir/round$round.spef
+  foreach corner $repair_corners {
+    read_spef -corner $corner $eco_dir/round$round.spef
+  }
+  set before [net_pins $block]
+  global_route -start_incremental
+  uplevel #0 $edit
+  detailed_placement
+  check_placement -verbose
+
+  # Take the wires off every net whose cells were added, resized or moved
+  set after [net_pins $block]
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "eco: round $round, $touched nets to route again"
+  global_route -end_incremental
+  read_sdc $func_sdc
+
+  detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+    -output_drc $reports/eco_drc_$round.rpt -verbose 1 {*}[tool_option detailed_route]
+}
+
+# Return the number of pins over their slew limit on freshly extracted wires
+proc eco_slew_misses {round} {
+  global kit_dir eco_dir repair_corners
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $eco_dir/check$round.spef
+  foreach corner $repair_corners {
+    read_spef -corner $corner $eco_dir/check$round.spef
+  }
+  set misses [sta::max_slew_violation_count]
+  eco_slack "round $round routed"
+  puts "eco: round $round routed, $misses pins over their slew limit"
+  return $misses
+}
+
+# The first round repairs what the routed layout shows. Where the new routes leave nets over
+# the limit, later rounds drive them harder, on the extracted wires, with 10% in hand.
+eco_round 1 {eco_repair 10}
+set round 1
+while {[eco_slew_misses $round] > 0 && $round < 3} {
+  incr round
+  eco_round $round {eco_upsize 288.0}
+}
 check_antennas -report_file $reports/eco_antenna.rpt
 
 write_db $build_dir/eco.odb

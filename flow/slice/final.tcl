@@ -17,19 +17,22 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 kit_set_wire_rc
 
-# Swap SLVT cells back to LVT where the extracted paths have room
-# The repairs on the global routes use SLVT freely, against the share limit of 32%. The swap
-# keeps each cell's footprint and wires, so the routes stand.
+# Speed the cells of the paths that still miss setup
+# The routed repair stage swapped SLVT cells back to LVT where their paths had room. Here every
+# LVT cell whose output misses setup on the extracted wires takes its SLVT twin, which has the
+# same footprint and pins, so the routes stand. A margin of 15 ps swapped 542 cells and left the
+# worst path 5 ps later than no margin did, and keeping the clock buffers out of the swap left
+# it 8 ps later (runs/pnr-slice-05).
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $final_dir/routed.spef
 foreach corner $repair_corners {
   read_spef -corner $corner $final_dir/routed.spef
 }
+puts [format "final: setup %.1f ps before the swap" [sta::worst_slack -max]]
+vt_speedup 0.0 3
+puts [format "final: setup %.1f ps after the swap" [sta::worst_slack -max]]
 lassign [vt_slvt_share] slvt cells
-puts "final: SLVT $slvt of $cells cells before the swap"
-vt_recover 30.0 3
-lassign [vt_slvt_share] slvt cells
-puts "final: SLVT $slvt of $cells cells after the swap, [format %.1f [expr {100.0 * $slvt / $cells}]]%"
+puts "final: SLVT $slvt of $cells cells, [format %.1f [expr {100.0 * $slvt / $cells}]]%"
 # Fill every row beside the taps
 filler_placement $fill_cells
 global_connect
