@@ -63,6 +63,24 @@ set_dont_touch $feed_cells
 tool_hook upper_layers $feed_long_nets
 step_time "scan feedthroughs" $start
 
+# Buffer every port, and keep the buffers through the repairs
+# Each port that switches meets a buffer of its own, which the repairs may neither resize nor
+# remove (the electrical check at sign-off). The clock ports and the scan ports, whose nets are
+# kept for their feedthroughs, are passed by; the feedthroughs' first and last repeaters stand at
+# those ports.
+set start [clock milliseconds]
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend port_buffers $inst
+    }
+}
+puts "place: [llength $port_buffers] port buffers"
+step_time "port buffers" $start
+
 # Repair slew, capacitance and long wires
 # A slew limit of 200 ps, tighter than the kit's 320 ps, holds for the layout steps only. Without
 # it long wires kept few repeaters, and the setup repair once left 530 um of bare wire into a
@@ -76,7 +94,7 @@ step_time "repair design" $start
 # Legalise and repair setup, then the functional paths alone
 # A repair that goes by the worst end stops at a scan port's path and leaves the merge's paths
 # short. A second pass takes the functional paths alone, with the scan ports' repeaters held as
-# they are.
+# they are. The constraints already hold no setup check from the scan inputs in this mode.
 set start [clock milliseconds]
 detailed_placement
 estimate_parasitics -placement
@@ -84,10 +102,8 @@ tool_hook before_repair
 repair_timing -setup -repair_tns 100
 set feedthroughs [get_cells [scan_port_buffers]]
 set_dont_touch $feedthroughs
-set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 repair_timing -setup -repair_tns 100
-unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 unset_dont_touch $feedthroughs
 set_dont_touch $feed_cells
