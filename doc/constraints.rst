@@ -111,9 +111,10 @@ repeaters get the same 762.7 ps.
 
 The earliest change of a functional input is 20 ps after the mean clock
 arrival, because every such input is driven by a register of the top, whose
-clock-to-output time at FF is above that. The scan inputs and the scan
-enable come straight from the top's ports and may change at the clock edge
-(minimum 0). The top's timing checks the real earliest arrival at every
+clock-to-output time at FF is above that. Every scan input reaches a slice
+through at least two of the top's repeaters and gets the same 20 ps. The
+scan enable comes through the top's broadcast tree and may change at the
+clock edge (minimum 0). The top's timing checks the real earliest arrival at every
 slice pin against the slice's timing view, and the flat check across both
 levels times the whole path.
 
@@ -123,8 +124,9 @@ at the top.
 Exceptions
 ----------
 
-The design has no false paths and no multicycle paths. The only exceptions
-are two case analyses on ``scan_en``.
+The design has no multicycle paths. The exceptions are a case analysis on
+``scan_en`` in each mode and, at the top, one false path of the setup check
+from the scan inputs in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +142,17 @@ are two case analyses on ``scan_en``.
      - ``scan_en`` = 1
      - The shift mode times the chains alone, and the functional mode times the
        capture.
+   * - ``func``, top
+     - no setup check from ``scan_in[*]``
+     - With ``scan_en`` at 0 every scan flop takes its functional input, so no
+       scan input reaches a register's output in this mode. The equivalence
+       check of each level (sign-off's equiv, which holds ``scan_en`` at 0)
+       proves it: the netlist matches an RTL in which the slices never read
+       ``scan_in`` and the top only wires it to them. The scan inputs' setup is
+       timed in the shift mode, and their hold in both modes. Without it, the
+       inputs to the east slices missed the setup check at the slice's pins,
+       where the slice's timing view asks for the data about 100 ps earlier
+       than the slice's own clock tree and path do (run record pnr-top-06).
 
 The sign-off compares the scan flops, which are added during layout, in the
 functional mode with ``scan_en`` held at 0.
