@@ -4,6 +4,9 @@
 # committed copy must equal the built file, which the rebuilt check holds it to.
 include = ["signoff/pme_top.limits.toml", "signoff/pme_top.power.toml"]
 design = "design.json"
+# The top reads eight slices flat, and its decks ran for over two hours in an earlier whole run,
+# so every tool gets three times its usual time
+patience = 3
 related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
