@@ -28,3 +28,11 @@ pnr-top-05,2026-12-20T07:28Z,pme_top,place,31.8,0,-30.1,,,,,76af52e,runs/pnr-top
 pnr-top-05,2026-12-20T07:29Z,pme_top,cts,0.7,0,10.1,,,3742.4,24372,76af52e,runs/pnr-top-05.rst
 pnr-top-05,2026-12-20T07:30Z,pme_top,global_route,-146.5,,-83.3,,,,,76af52e,runs/pnr-top-05.rst
 pnr-top-05,2026-12-20T07:36Z,pme_top,final,-41.6,-270.7,5.1,,0,3748.6,24566,76af52e,runs/pnr-top-05.rst
+pnr-slice-05,2026-12-20T12:12Z,pme_slice,place,2.6,0,25.1,,,,28634,8a34d9c,runs/pnr-slice-05.rst
+pnr-slice-05,2026-12-20T12:12Z,pme_slice,cts,4.0,0,-4.7,,,,,8a34d9c,runs/pnr-slice-05.rst
+pnr-slice-05,2026-12-20T12:14Z,pme_slice,global_route,-180.6,-2598.2,-14.3,,,,,8a34d9c,runs/pnr-slice-05.rst
+pnr-slice-05,2026-12-20T12:55Z,pme_slice,final,-0.1,-0.1,10.8,,,,41440,8a34d9c,runs/pnr-slice-05.rst
+pnr-top-06,2026-12-20T12:56Z,pme_top,place,37.2,0,21.8,,,,,1d22078,runs/pnr-top-06.rst
+pnr-top-06,2026-12-20T12:56Z,pme_top,cts,5.1,0,10.0,,,,,1d22078,runs/pnr-top-06.rst
+pnr-top-06,2026-12-20T14:17Z,pme_top,global_route,-85.1,,-48.0,,,,,1d22078,runs/pnr-top-06.rst
+pnr-top-06,2026-12-20T14:17Z,pme_top,final,3.1,0,5.0,,,3874.4,24495,1d22078,runs/pnr-top-06.rst

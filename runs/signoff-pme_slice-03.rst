@@ -32,8 +32,8 @@ passes with no pin over the slew limit.
 Every failing end is an input register (``beat_q``) behind its input
 buffer and three hold buffers (about 90 ps at SS). The external delay of
 762.7 ps counts from the mean clock arrival, which sign-off takes from a
-register at 310 ps on a gated branch, while the input registers are clocked
-at 261 ps; the flow's own timing of the same layout read -0.1 ps. The
+register at 288 ps on a gated branch, while the input registers are clocked
+at 238 ps; the flow's own timing of the same layout read -0.1 ps. The
 reject and flag paths from the macros, which bound the earlier layouts, now
 meet.
 
