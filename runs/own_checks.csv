@@ -63,3 +63,31 @@ flat_shift_slow_setup_wns_ps,8764.3,0,pme_top,2026-12-20T10:11Z,"build/pme_top/f
 flat_shift_slow_setup_tns_ps,0.0,0,pme_top,2026-12-20T10:11Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
 flat_shift_slow_hold_wns_ps,19.0,0,pme_top,2026-12-20T10:11Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
 flat_shift_slow_hold_tns_ps,0.0,0,pme_top,2026-12-20T10:11Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+scan_chains_failed,0,0,pme_slice,2026-12-20T14:22Z,build/pme_slice/final/pme_slice.v
+scan_flops_shifted,4364,4364,pme_slice,2026-12-20T14:22Z,build/pme_slice/final/pme_slice.v
+scan_chains_failed,0,0,pme_top,2026-12-20T14:22Z,build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v
+scan_flops_shifted,38265,38265,pme_top,2026-12-20T14:22Z,build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v
+vt_slvt_pct,15.8,32,pme_slice,2026-12-20T14:22Z,build/pme_slice/final/pme_slice.v
+vt_banned_cells,10,0,pme_slice,2026-12-20T14:22Z,build/pme_slice/final/pme_slice.v
+vt_slvt_pct,16.7,32,pme_top,2026-12-20T14:22Z,build/pme_top/final/pme_top.v
+vt_banned_cells,0,0,pme_top,2026-12-20T14:22Z,build/pme_top/final/pme_top.v
+flat_func_fast_unannotated_drivers,0,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_wns_ps,249.4,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_tns_ps,0.0,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_wns_ps,-24.7,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_tns_ps,-47.3,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_unannotated_drivers,0,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_wns_ps,-3.3,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_tns_ps,-9.4,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_wns_ps,3.3,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_tns_ps,0.0,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_unannotated_drivers,0,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_wns_ps,9036.7,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_tns_ps,0.0,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_wns_ps,-24.7,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_tns_ps,-47.3,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_unannotated_drivers,0,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_wns_ps,8784.0,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_tns_ps,0.0,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_wns_ps,3.3,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_tns_ps,0.0,0,pme_top,2026-12-20T14:22Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"

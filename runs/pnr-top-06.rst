@@ -88,8 +88,34 @@ A trial held the routed repair to a 190 ps slew limit. It added 32 cells
 and, timed as above, left 17 pins over (341 ps). It was not adopted, and
 the layout above was built again without it.
 
+Flat timing
+-----------
+
+The project's flat check (both netlists with their own extracted
+parasitics, every slice timed through its own tree) on these layouts:
+
+.. code-block:: text
+
+   func  slow  setup  -3.3 ps   u_slice4: lane 0 macro to u_match.flag_multi[15]
+   func  fast  hold  -24.7 ps   u_registers.cfg_valid[0] to u_slice0/cfg_take (TNS -47.3 ps)
+   shift slow  setup  met, hold +3.3 ps
+   shift fast  hold  -24.7 ps   the same two ends
+
+The top's hold repair and sign-off read the slice's timing view. Its hold
+arc at ``scan_in[5]`` (the slow view of this session's first routed slice)
+asks for the data to stay 105 ps
+after the clock at the slice's pin, where the slice's own timing at SS asks
+for 239 ps (the scan register's clock arrives 296 ps after the pin, late,
+and the path from the pin takes 76 ps, early); its setup arcs err the other
+way by about 100 ps. The view thus hides hold misses at
+the slices' pins that only the flat check shows.
+
 Not done
 --------
+
+The top's hold repair still keeps only 15 ps more at the slices' pins than
+the constraints ask; it needs the flat timing, or a larger margin, to close
+the two ends above.
 
 The slew misses stand as ``pme_top:electrical``. A repair that reads the
 same parasitics as sign-off, or that shortens the broadcast nets' channel
