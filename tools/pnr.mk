@@ -37,14 +37,22 @@ place-slice: floorplan-slice
 	$(SLICE_PNR)/place.odb $(SLICE_PNR)/place.def $(SLICE_PNR)/place.v,\
 	$(call laypnr_run,flow/slice/place.tcl,$(SLICE_PNR_LOGS)/place.log))
 
-# Abstract and timing views of the routed slice, one session for each corner
-SLICE_VIEWS_INPUTS = $(SLICE_PNR)/final.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) flow/slice/views.tcl
+# Abstract of the routed slice, and a timing view for each corner in a session of its own
+# The router writes the abstract and the views' constraints; OpenSTA writes the timing views from
+# the routed DEF and its parasitics, since the router's own views left hold at the slice's pins up
+# to 134 ps short of the slice's timing (run record pnr-top-07).
+SLICE_VIEWS_INPUTS = $(SLICE_PNR)/final.odb $(SLICE_FINAL)/pme_slice.def $(SLICE_FINAL)/pme_slice.spef \
+	sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) flow/slice/views.tcl flow/slice/views_timing.tcl
 
 views-slice: final-slice
 	$(call stage,$(SLICE_PNR)/views.stamp,$(SLICE_VIEWS_INPUTS),$(PNR_VERSION) $(SLICE_CORNERS),\
 	$(SLICE_PNR)/views/pme_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_PNR)/views/pme_slice_$(corner).lib),\
+	$(call laypnr_run,flow/slice/views.tcl,$(SLICE_PNR_LOGS)/views.log) && \
 	$(foreach corner,$(SLICE_CORNERS),\
-	  $(call laypnr_run,flow/slice/views.tcl,$(SLICE_PNR_LOGS)/views_$(corner).log,SLICE_CORNER=$(corner)) &&) true)
+	  { SLICE_CORNER=$(corner) SLICE_FINAL=$(SLICE_FINAL) SLICE_VIEWS=$(SLICE_PNR)/views \
+	    $(OPENROAD) -no_init -no_splash -exit flow/slice/views_timing.tcl > $(SLICE_PNR_LOGS)/views_$(corner).log 2>&1 \
+	    || { tail -n 20 $(SLICE_PNR_LOGS)/views_$(corner).log; exit 1; }; } && \
+	  grep -h '^views:' $(SLICE_PNR_LOGS)/views_$(corner).log &&) true)
 
 # Floorplan and scan targets on both saved stages
 SLICE_CHECK_INPUTS = $(SLICE_PNR)/floorplan.def $(SLICE_PNR)/place.def flow/check_floorplan.tcl \
