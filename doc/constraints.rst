@@ -149,10 +149,11 @@ from the scan inputs in the functional mode.
        check of each level (sign-off's equiv, which holds ``scan_en`` at 0)
        proves it: the netlist matches an RTL in which the slices never read
        ``scan_in`` and the top only wires it to them. The scan inputs' setup is
-       timed in the shift mode, and their hold in both modes. Without it, the
-       inputs to the east slices missed the setup check at the slice's pins,
-       where the slice's timing view asks for the data about 100 ps earlier
-       than the slice's own clock tree and path do (run record pnr-top-06).
+       timed in the shift mode, and their hold in both modes. The inputs to the
+       east slices had missed the setup check at the slice's pins on the
+       router's timing views, which asked for the data about 100 ps earlier
+       than the slice's own clock tree and path do (run records pnr-top-06
+       and pnr-top-07).
 
 The sign-off compares the scan flops, which are added during layout, in the
 functional mode with ``scan_en`` held at 0.

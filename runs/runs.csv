@@ -36,3 +36,7 @@ pnr-top-06,2026-12-20T12:56Z,pme_top,place,37.2,0,21.8,,,,,1d22078,runs/pnr-top-
 pnr-top-06,2026-12-20T12:56Z,pme_top,cts,5.1,0,10.0,,,,,1d22078,runs/pnr-top-06.rst
 pnr-top-06,2026-12-20T14:17Z,pme_top,global_route,-85.1,,-48.0,,,,,1d22078,runs/pnr-top-06.rst
 pnr-top-06,2026-12-20T14:17Z,pme_top,final,3.1,0,5.0,,,3874.4,24495,1d22078,runs/pnr-top-06.rst
+pnr-top-07,2026-12-20T14:33Z,pme_top,place,72.5,0,21.9,,,,,bb68f5b,runs/pnr-top-07.rst
+pnr-top-07,2026-12-20T14:38Z,pme_top,cts,13.3,0,10.0,,,,,bb68f5b,runs/pnr-top-07.rst
+pnr-top-07,2026-12-20T14:52Z,pme_top,global_route,-56.3,,-65.0,,,,,bb68f5b,runs/pnr-top-07.rst
+pnr-top-07,2026-12-20T14:52Z,pme_top,final,4.8,0,5.4,,,3947.6,25210,bb68f5b,runs/pnr-top-07.rst

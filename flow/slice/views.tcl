@@ -1,4 +1,4 @@
-# Slice abstract and timing view
+# Slice abstract and the timing views' constraints
 
 source [file dirname [info script]]/settings.tcl
 set_thread_count $thread_count
@@ -20,23 +20,8 @@ foreach line $sdc_lines {
 }
 close $out
 
-# Load one corner only, so that each view keeps its own delays
+# Load the routed slice and write its abstract
 kit_read $corner
 read_db $build_dir/$stage.odb
-if {$stage ne "place"} {
-  set ::clock_tree_built 1
-}
-read_sdc $view_sdc
-kit_set_wire_rc
-if {$stage eq "final"} {
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
-
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-puts "views: wrote $views/${design}_$corner.lib"
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  puts "views: wrote $views/$design.lef"
-}
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+puts "views: wrote $views/$design.lef"
