@@ -149,7 +149,9 @@ from the scan inputs in the functional mode.
        check of each level (sign-off's equiv, which holds ``scan_en`` at 0)
        proves it: the netlist matches an RTL in which the slices never read
        ``scan_in`` and the top only wires it to them. The scan inputs' setup is
-       timed in the shift mode, and their hold in both modes. The inputs to the
+       timed in the shift mode, and their hold in both modes. The crossing
+       check takes them as asynchronous in this mode, and the top's sign-off
+       configuration lists them as static there. The inputs to the
        east slices had missed the setup check at the slice's pins on the
        router's timing views, which asked for the data about 100 ps earlier
        than the slice's own clock tree and path do (run records pnr-top-06

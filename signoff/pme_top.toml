@@ -66,6 +66,15 @@ module = "pme_merge"
 text = ["if (head_index[s][21]) begin", "count_sum[21] ? IndexLimit"]
 reason = "an offset saturates only 16 MiB into a packet, over two million beats, far beyond the 40 s that all runs together may take"
 
+# Scan inputs in the functional mode
+# The functional constraints keep no setup check from the scan inputs, so the crossing check takes
+# them as asynchronous there
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "no scan input is read while scan_en is 0, which the functional mode holds (the Tiznit-PME constraints, section Exceptions, with the equivalence checks as its proof); the shift mode times every scan input against the tester clock"
+
 [[rebuilt]]
 committed = "signoff/pme_top.power.toml"
 built = "build/pme_top/power_sources.toml"
