@@ -289,6 +289,11 @@ module pme_tb;
   int tree_group_bit [128][12];
   bit tree_bit_used [PATTERN_BITS];
 
+  // bit groups of the count test, one byte value each
+  int count_group_count = 0;
+  int count_group_size [32];
+  int count_group_bit [32][3];
+
   // ---------------------------------------------------------------------------
   // Messages
 
@@ -1849,6 +1854,137 @@ module pme_tb;
     // Single matches never find M busy, so no beat is read again
     reg_expect(REG_REJECTS, 0);
     disable_scan();
+
+    test_match_counts();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counts of M: two and three matches in one half of a lane
+
+  // Record a group of pattern bits, all in one half of a lane (bits 0 to 127 or 128 to 191)
+  function automatic void count_group(int bits[$]);
+    if (count_group_count == $size(count_group_size) || bits.size() > $size(count_group_bit, 2))
+      $fatal(1, "count test: too many groups or bits");
+    foreach (bits[i]) count_group_bit[count_group_count][i] = bits[i];
+    count_group_size[count_group_count] = bits.size();
+    count_group_count++;
+  endfunction
+
+  // Group 0 is a single bit. Then pairs in each half that split at every level of the half's
+  // trees, one across the middle of a subtree and one across its whole span, at a subtree that
+  // moves with the level. Then the pair 172 and 173 with 174 and 175 clear, the pair 85 and 86
+  // across the middle of bits 84 to 87, and triples in each half.
+  function automatic void plan_count_groups();
+    count_group_count = 0;
+    count_group('{40});
+    for (int level = 1; level <= 7; level++) begin
+      int width;
+      int base;
+      width = 1 << level;
+      base = ((5 * level) % (128 / width)) * width;
+      count_group('{base + width / 2 - 1, base + width / 2});
+      if (level > 1) count_group('{base, base + width - 1});
+    end
+    for (int level = 1; level <= 6; level++) begin
+      int width;
+      int base;
+      width = 1 << level;
+      base = 128 + ((3 * level + 1) % (64 / width)) * width;
+      count_group('{base + width / 2 - 1, base + width / 2});
+      if (level > 1) count_group('{base, base + width - 1});
+    end
+    count_group('{172, 173});
+    count_group('{85, 86});
+    count_group('{172, 173, 174});
+    count_group('{0, 64, 127});
+    count_group('{128, 160, 191});
+  endfunction
+
+  // Give each of the last words of the source queue a gap of some cycles before it, so that no
+  // beat comes close behind the beats of the word before
+  function automatic void space_words(int count, int cycles);
+    for (int w = word_queue.size() - count; w < word_queue.size(); w++) word_queue[w].gap = cycles;
+  endfunction
+
+  // M takes a beat with two or three matches in one half of one lane, in every lane of every slice.
+  // The encoder takes one bit a cycle, and M's two-or-more and three-or-more counts decide when it
+  // is empty and when it is free again. With no beat behind, every match comes out once and
+  // nothing else does. A beat with a match right behind it finds M busy with two or more bits and
+  // is read again exactly once, because two cycles later M holds at most one bit; so every slice
+  // adds one to REJECTS for each such beat.
+  task automatic test_match_counts();
+    PatternSet set;
+    string classes [PATTERN_BITS];
+    logic [31:0] value;
+    int rejects_before;
+    plan_count_groups();
+    foreach (classes[b]) classes[b] = "";
+    for (int g = 0; g < count_group_count; g++)
+      for (int i = 0; i < count_group_size[g]; i++)
+        classes[count_group_bit[g][i]] = {classes[count_group_bit[g][i]], $sformatf("\\x%02x", g)};
+    set = new();
+    for (int s = 0; s < 8; s++)
+      for (int b = 0; b < PATTERN_BITS; b++)
+        if (classes[b] != "") void'(set.add_at({"[", classes[b], "]"}, 0, s, b));
+
+    // Write each value to all slices in turn, so that the slices share one staging load
+    set.build(0);
+    if (!tables_known) clear_tables();
+    for (int v = 0; v < count_group_count; v++)
+      for (int s = 0; s < 8; s++)
+        if (set.entry[s][v] !== table_shadow[s][v]) write_entry(s, v, set.entry[s][v]);
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    sink_mode = SINK_HIGH;
+    gap_percent = 0;
+    reg_read(REG_REJECTS, value);
+    rejects_before = value;
+
+    // Words 32 cycles apart, more than the records of a word take at the output, so the FIFOs
+    // always have room and M is empty before the next word
+    note($sformatf("counts: %0d groups, each in every lane with no beat behind", count_group_count - 1));
+    for (int g = 1; g < count_group_count; g++) begin
+      packet_begin(128);
+      for (int w = 0; w < 8; w++) packet_byte[16 * w + 8 * (w % 2) + w] = 8'(g);
+      packet_send(0);
+      space_words(8, 32);
+      drain(4000);
+    end
+    reg_read(REG_REJECTS, value);
+    if (value != rejects_before)
+      fail($sformatf("counts: REJECTS went from %0d to %0d with no match behind a beat", rejects_before, value));
+    rejects_before = value;
+
+    note("counts: each group in every lane with a single match in the next beat");
+    for (int g = 1; g < count_group_count; g++) begin
+      packet_begin(128);
+      for (int w = 0; w < 8; w++) begin
+        packet_byte[16 * w + w] = 8'(g);
+        packet_byte[16 * w + 8 + (w + 5) % 8] = 8'd0;
+      end
+      packet_send(0);
+      space_words(8, 32);
+      drain(4000);
+      // Once the record stream is wrong, drain no longer waits, so let the words go through
+      if (scoreboard_broken) begin
+        while (word_queue.size() != 0 || have_word) @(negedge clk_core);
+        wait_cycles(300);
+      end
+      reg_read(REG_REJECTS, value);
+      if (value != rejects_before + 64) begin
+        string bits;
+        bits = "";
+        for (int i = 0; i < count_group_size[g]; i++) bits = {bits, $sformatf(" %0d", count_group_bit[g][i])};
+        fail($sformatf("counts: bits%s in each lane, then a match: REJECTS rose by %0d, expected 64",
+                       bits, value - rejects_before));
+      end
+      rejects_before = value;
+    end
+    note($sformatf("counts: %0d records, REJECTS %0d", records_taken, value));
+    expect_counters();
+    disable_scan();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3250,6 +3386,7 @@ module pme_tb;
       "workload", "random":                 test_deadline = cycle + 60000;
       "dr1_match_burst":                    test_deadline = cycle + 100000;
       "dr7_core_reset":                     test_deadline = cycle + 40000;
+      "latency", "match_counts":            test_deadline = cycle + 60000;
       default:                              test_deadline = cycle + 25000;
     endcase
     case (name)
@@ -3258,6 +3395,7 @@ module pme_tb;
       "dr5_partial_beat":   test_dr5();
       "dr2_progress_order": test_dr2();
       "latency":            test_latency();
+      "match_counts":       test_match_counts();
       "workload":           test_workload();
       "dr1_match_burst":    test_dr1();
       "dr4_back_to_back":   test_dr4();
