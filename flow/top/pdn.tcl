@@ -33,7 +33,11 @@ foreach layer {M8 M9} {
         -pitch $strap_pair_pitch -offset $offset -starts_with POWER
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+
+# Stack the rails up to M7
+# The default via arrays put V6 cuts 34 nm apart against the deck's 45 nm (V6.S.1-2-3, 147,210
+# markers in the top's whole sign-off on pnr-top-06), so the stack takes a cut pitch of 78 nm.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
