@@ -103,7 +103,10 @@ Not done
 --------
 
 This layout has had no whole sign-off; the top's whole run
-(signoff-pme_top-03) judged pnr-top-06. The hold misses above and the slew
+(signoff-pme_top-03) judged pnr-top-06. After that run the constraints
+narrowed the scan inputs' exception to the slices' 64 inputs and the grid
+widened the rail stack's via pitch, so the top that the flow now builds has
+not been laid out. The hold misses above and the slew
 at the far ends of the broadcast nets remain: the flow's repairs read the
 router's own extraction, which sees neither. The flat setup miss inside
 ``u_slice4`` belongs to the slice (pme_slice:slack).
