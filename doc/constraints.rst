@@ -126,7 +126,7 @@ Exceptions
 
 The design has no multicycle paths. The exceptions are a case analysis on
 ``scan_en`` in each mode and, at the top, one false path of the setup check
-from the scan inputs in the functional mode.
+from the slices' scan inputs in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ from the scan inputs in the functional mode.
      - The shift mode times the chains alone, and the functional mode times the
        capture.
    * - ``func``, top
-     - no setup check from ``scan_in[*]``
+     - no setup check from ``scan_in[0]`` to ``scan_in[63]``
      - With ``scan_en`` at 0 every scan flop takes its functional input, so no
        scan input reaches a register's output in this mode. The equivalence
        check of each level (sign-off's equiv, which holds ``scan_en`` at 0)
@@ -151,7 +151,9 @@ from the scan inputs in the functional mode.
        ``scan_in`` and the top only wires it to them. The scan inputs' setup is
        timed in the shift mode, and their hold in both modes. The crossing
        check takes them as asynchronous in this mode, and the top's sign-off
-       configuration lists them as static there. The inputs to the
+       configuration lists them as static there. The top's own eight scan
+       inputs keep their setup check, since ``scan_in[71]`` enters the
+       ``clk_axi`` chain and that crossing needs its bound. The inputs to the
        east slices had missed the setup check at the slice's pins on the
        router's timing views, which asked for the data about 100 ps earlier
        than the slice's own clock tree and path do (run records pnr-top-06
