@@ -1858,6 +1858,29 @@ module pme_tb;
     test_match_counts();
   endtask
 
+  // Load every slice with a one-byte pattern at each pattern bit that has a class of byte values,
+  // and scan with the output held high
+  task automatic load_byte_classes(string classes [PATTERN_BITS], int value_count);
+    PatternSet set;
+    set = new();
+    for (int s = 0; s < 8; s++)
+      for (int b = 0; b < PATTERN_BITS; b++)
+        if (classes[b] != "") void'(set.add_at({"[", classes[b], "]"}, 0, s, b));
+
+    // Write each value to all slices in turn, so that the slices share one staging load
+    set.build(0);
+    if (!tables_known) clear_tables();
+    for (int v = 0; v < value_count; v++)
+      for (int s = 0; s < 8; s++)
+        if (set.entry[s][v] !== table_shadow[s][v]) write_entry(s, v, set.entry[s][v]);
+    load_patterns(set, 0);
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    sink_mode = SINK_HIGH;
+    gap_percent = 0;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Counts of M: two and three matches in one half of a lane
 
@@ -1913,7 +1936,6 @@ module pme_tb;
   // is read again exactly once, because two cycles later M holds at most one bit; so every slice
   // adds one to REJECTS for each such beat.
   task automatic test_match_counts();
-    PatternSet set;
     string classes [PATTERN_BITS];
     logic [31:0] value;
     int rejects_before;
@@ -1922,23 +1944,7 @@ module pme_tb;
     for (int g = 0; g < count_group_count; g++)
       for (int i = 0; i < count_group_size[g]; i++)
         classes[count_group_bit[g][i]] = {classes[count_group_bit[g][i]], $sformatf("\\x%02x", g)};
-    set = new();
-    for (int s = 0; s < 8; s++)
-      for (int b = 0; b < PATTERN_BITS; b++)
-        if (classes[b] != "") void'(set.add_at({"[", classes[b], "]"}, 0, s, b));
-
-    // Write each value to all slices in turn, so that the slices share one staging load
-    set.build(0);
-    if (!tables_known) clear_tables();
-    for (int v = 0; v < count_group_count; v++)
-      for (int s = 0; s < 8; s++)
-        if (set.entry[s][v] !== table_shadow[s][v]) write_entry(s, v, set.entry[s][v]);
-    load_patterns(set, 0);
-    use_patterns(set);
-    set_filler(8'h80, 8'hFE);
-    enable_scan();
-    sink_mode = SINK_HIGH;
-    gap_percent = 0;
+    load_byte_classes(classes, count_group_count);
     reg_read(REG_REJECTS, value);
     rejects_before = value;
 
@@ -2216,29 +2222,13 @@ module pme_tb;
   // Every pattern bit of every slice is a one-byte pattern, matched by the value of each group
   // that holds the bit. Each group is sent alone in every lane in turn, then several share a beat.
   task automatic test_tree_positions();
-    PatternSet set;
     string classes [PATTERN_BITS];
     plan_tree_groups();
     foreach (classes[b]) classes[b] = "";
     for (int g = 0; g < tree_group_count; g++)
       for (int i = 0; i < tree_group_size[g]; i++)
         classes[tree_group_bit[g][i]] = {classes[tree_group_bit[g][i]], $sformatf("\\x%02x", g)};
-    set = new();
-    for (int s = 0; s < 8; s++)
-      for (int b = 0; b < PATTERN_BITS; b++) void'(set.add_at({"[", classes[b], "]"}, 0, s, b));
-
-    // Write each value to all slices in turn, so that the slices share one staging load
-    set.build(0);
-    if (!tables_known) clear_tables();
-    for (int v = 0; v < tree_group_count; v++)
-      for (int s = 0; s < 8; s++)
-        if (set.entry[s][v] !== table_shadow[s][v]) write_entry(s, v, set.entry[s][v]);
-    load_patterns(set, 0);
-    use_patterns(set);
-    set_filler(8'h80, 8'hFE);
-    enable_scan();
-    sink_mode = SINK_HIGH;
-    gap_percent = 0;
+    load_byte_classes(classes, tree_group_count);
 
     note($sformatf("tree: %0d bit groups, each alone in every lane of a packet", tree_group_count));
     for (int g = 0; g < tree_group_count; g++) begin
