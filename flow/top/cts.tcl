@@ -36,7 +36,7 @@ balance_domains
 # Take the port budgets from the trees
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-top_slice_hold_margin
+top_slice_margins
 estimate_parasitics -placement
 puts [format "tree: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
 
