@@ -8,8 +8,8 @@ pme_slice,excepted_endpoints,0
 pme_slice,exceptions,2
 pme_slice,hold_slack_ns,0.005921
 pme_slice,period_ns,0.941
-pme_slice,power_mw,111.401
-pme_slice,setup_slack_ns,-0.00326
+pme_slice,power_mw,111.406
+pme_slice,setup_slack_ns,0.000266
 pme_slice,synth_cells,28618
 pme_slice,timed_endpoints,22086
 pme_slice,wire_length_um,872302
