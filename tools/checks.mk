@@ -9,14 +9,15 @@ CHECK_LOGS := $(CHECKS_DIR)/logs
 CHECK_THREADS ?= 4
 
 # Netlists and parasitics under check: placed until the final views exist
-# CORNER in a SPEF path stands for slow or fast. Placed flat timing reads the netlists written
-# with the estimated parasitics, so that both come from one read of each layout.
+# CORNER in a SPEF path stands for slow or fast. The final layouts have one SPEF each, since the
+# kit has one set of extraction rules. Placed flat timing reads the netlists written with the
+# estimated parasitics, so that both come from one read of each layout.
 CHECK_STAGE ?= placed
 ifeq ($(CHECK_STAGE),final)
 CHECK_SLICE_NETLIST ?= build/pme_slice/final/pme_slice.v
 CHECK_TOP_NETLIST ?= build/pme_top/final/pme_top.v
-CHECK_SLICE_SPEF ?= build/pme_slice/final/pme_slice_CORNER.spef
-CHECK_TOP_SPEF ?= build/pme_top/final/pme_top_CORNER.spef
+CHECK_SLICE_SPEF ?= build/pme_slice/final/pme_slice.spef
+CHECK_TOP_SPEF ?= build/pme_top/final/pme_top.spef
 FLAT_SLICE_NETLIST ?= $(CHECK_SLICE_NETLIST)
 FLAT_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 FLAT_PARASITICS := extracted
