@@ -52,7 +52,8 @@ after routing.
    * - ``final``
      - ``build/pme_slice/final/pme_slice.v``
      - ``build/pme_top/final/pme_top.v``
-     - ``build/LEVEL/final/LEVEL_CORNER.spef``
+     - ``build/LEVEL/final/LEVEL.spef``, one for both corners, since the
+       kit has one set of extraction rules
 
 The paths can be set on the command line (``CHECK_SLICE_NETLIST``,
 ``CHECK_TOP_NETLIST``, ``CHECK_SLICE_SPEF``, ``CHECK_TOP_SPEF``), where
