@@ -49,3 +49,5 @@ pnr-top-08,2026-12-20T19:52Z,pme_top,final,6.3,0,5.1,,,3923.2,25058,a966593,runs
 pnr-top-08,2026-12-20T20:49Z,pme_top,final,2.8,0,15.8,,,4059.6,26837,ef79caa,runs/pnr-top-08.rst
 pnr-top-08,2026-12-20T21:01Z,pme_top,final,2.7,0,16.2,,,4059.6,26837,101f8ab,runs/pnr-top-08.rst
 pnr-slice-07,2026-12-21T00:35Z,pme_slice,final,3.3,0,5.6,,,5207.7,41440,f416b17,runs/pnr-slice-07.rst
+pnr-top-09,2026-12-21T01:27Z,pme_top,final,-5.0,-24.4,11.1,,,4077.8,27007,b4d934a,runs/pnr-top-09.rst
+pnr-top-09,2026-12-21T01:49Z,pme_top,final,8.2,0,11.1,,,4077.8,27007,8b40607,runs/pnr-top-09.rst
