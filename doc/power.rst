@@ -94,6 +94,7 @@ columns and the M7 pairs stand on those lines.
 
 The routed top of run record pnr-top-08 dropped 1.64% on VDD and 1.71% on
 VSS in a partial sign-off run (``--only ir``), against 3.66% and 4.19% on
-the earlier grid (runs/signoff-pme_top-03). The slice's own drop is 0.62%
-(runs/signoff-pme_slice-04), so the two levels together stay within the
-3% of each rail.
+the earlier grid (runs/signoff-pme_top-03). The top of pnr-top-09, on the
+same grid, dropped 1.64% and 1.71% in its whole run (runs/signoff-pme_top-05).
+The slice's own drop is 0.62% (runs/signoff-pme_slice-05), so the two
+levels together stay within the 3% of each rail.
