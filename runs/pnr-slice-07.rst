@@ -8,7 +8,7 @@ The whole sign-off of pnr-slice-06 (runs/signoff-pme_slice-04) left setup
 
    g_lane[0].u_table.u_low.u_macro/rd_out[101] -> u_compute.state[103]   -3.3 ps at SS
      macro clock-to-output 239.8 ps (typical view, derated)
-     15 data cells, all SLVT; hold40538 (BUFx2, LVT) before the register
+     17 data cells, all SLVT; hold40538 (BUFx2, LVT) before the register
      end register SDFHx1 (LVT), library setup 16.5 ps
 
 Cause
