@@ -356,10 +356,263 @@ layout (runs/pnr-slice-04, runs/pnr-top-05) and the mutant misses in the
 bench. From here an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
 commit. The die that the slices' 53% start utilization gives for the top is
-807.4 x 645.9 um (0.522 mm\ :sup:`2`), derived under Top outline below.
+807.4 x 645.9 um (0.522 mm\ :sup:`2`), derived under Top outline below,
+and the engine's planned size is 358,655 instances, derived under Instances
+below.
 
 Sizes and margins
 -----------------
+
+Instances
+~~~~~~~~~
+
+The engine was first planned at about 205,000 instances. Synthesis at
+``PATTERN_BITS`` = 192 gives 28,634 cells a slice, 16 of them SRAM macros, and
+13,068 at the top, 8 of them the slice instances (the synthesis logs of the
+netlists that pnr-slice-07 and pnr-top-09 laid out). That is 8 x 28,634 +
+13,068 = 242,140 instances, or 242,132 cells once the slices are opened.
+Layout adds 12,822 cells to each slice and 13,947 to the top, so the planned
+size of the engine is 358,655 instances, 358,527 standard cells and 128
+macros. Tap cells bring it to 439,288. Fill and decoupling cells have no
+signal pin and are not counted as instances.
+
+The table is the cell census of 2026-12-21, ``flow/checks/cell_census.tcl``
+run by the layout tool on the routed databases of pnr-slice-07 and pnr-top-09
+(commit bdeb201). The census sorts every instance by its master (macros, tap
+cells, fill and decoupling cells), then by its name against the synthesized
+netlist, and the rest by the name that each flow step gives the cells it
+inserts. It fails on an instance that fits no class. You run it with
+``CENSUS_LEVEL``, ``CENSUS_DB``, ``CENSUS_NETLIST`` (the synthesized netlist)
+and ``CENSUS_REPORT`` set, and the report lists every class by master.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 16
+
+   * - Cells
+     - Slice
+     - Top
+     - Engine
+   * - Synthesized standard cells
+     - 28,618
+     - 13,060
+     - 242,004
+   * - Removed or rebuilt by the repairs
+     - -4,687
+     - -338
+     - -37,834
+   * - Scan output buffers and feedthrough repeaters (``scan_*``)
+     - 8
+     - 431
+     - 495
+   * - Hold buffers (``hold*``)
+     - 3,010
+     - 4,821
+     - 28,901
+   * - Setup repair buffers (``rebuffer*``)
+     - 6,846
+     - 1,403
+     - 56,171
+   * - Logic rebuilt by the setup repair (``remap*``)
+     - 5,755
+     - 423
+     - 46,463
+   * - Slew, load and wire length repeaters (``load_slew*``, ``max_length*``, ``wire*``)
+     - 202
+     - 4,513
+     - 6,129
+   * - Port buffers (``input*``, ``output*``)
+     - 446
+     - 342
+     - 3,910
+   * - Mask and ``R`` crossing buffers (``cross_*``)
+     - 649
+     - 0
+     - 5,192
+   * - Broadcast tree buffers (``broadcast_*``)
+     - 0
+     - 2,148
+     - 2,148
+   * - Clock tree buffers (``clkbuf_*``)
+     - 461
+     - 177
+     - 3,865
+   * - Late clock and balance buffers (``late_clock*``, ``*_balance*``)
+     - 132
+     - 27
+     - 1,083
+   * - Standard cells placed
+     - 41,440
+     - 27,007
+     - 358,527
+   * - Tap cells (``TAP_*``, ``PHY_EDGE_ROW_*``)
+     - 8,065
+     - 16,113
+     - 80,633
+   * - SRAM macros
+     - 16
+     - 0
+     - 128
+   * - Fill and decoupling cells, not counted
+     - 103,069
+     - 2,125,173
+     - 2,949,725
+
+Scan insertion swaps every flop for its scan twin in place (4,364 a slice,
+3,353 at the top) and adds no lockup latch or multiplexer. The removed cells
+are synthesized logic, mostly inverters and two-input gates, that the setup
+repair rebuilt, and the rebuilt logic row counts the cells that took their
+place. The top's fill lies in the band, the channels and the margins, and
+143,252 decoupling cells fill the northeast cell around the keep-out.
+
+Hold buffers
+~~~~~~~~~~~~
+
+A hold study of 2026-12-21 checked whether the 28,901 hold buffers are needed.
+The layout tool read each level's routed database of commit bdeb201 with the
+kit's SS and FF Liberty (the slices' views at the top), the functional
+constraints with the clock tree built and the final SPEF. It traced the worst
+hold path through every hold buffer at both corners, took buffers out of a
+copy with ``remove_buffers`` and an explicit list, routed the touched nets
+again, extracted the copy and timed it. The slices' input buffers were also
+traced across the hierarchy, as the flat check times it. The study's scripts
+are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Copy
+     - Slice
+     - Top
+   * - Hold buffers
+     - 3,010
+     - 4,821
+   * - All taken out (the command keeps those on ports or held by a constraint)
+     - 2,951
+     - 4,670
+   * - Ends that then miss hold, worst at FF and SS
+     - 443, -51.3 and -66.4 ps
+     - 709, -69.6 and -78.8 ps
+   * - Taken out where every end keeps 5 ps by estimate
+     - 1,670
+     - 2,842
+   * - Hold at FF and SS after routing again
+     - +4.35 and +7.55 ps
+     - +0.48 and +7.38 ps
+   * - Setup at SS before and after
+     - +2.27 and +3.31 ps
+     - +8.24 and +11.78 ps
+
+So about 55% of the slice's hold buffers and 59% of the top's are not needed.
+Of the slice's 1,670, the clock tree stage put in 908 on placement estimates,
+the repair on the global routes 645 and the routed repair 117. Of the top's
+2,842, the clock tree stage put in 1,370 and the routed repair 1,472, which
+keeps 20 ps of hold margin. The rest are needed by the constraints as
+written. The estimate finds these ends short without any hold buffer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - Cause
+     - Buffers
+     - Needed
+     - Ends that miss
+     - Worst at FF
+   * - Slice functional inputs, earliest change 20 ps
+     - 806
+     - 384
+     - 307
+     - -11.7 ps
+   * - Slice scan chains, skew between neighbours
+     - 1,486
+     - 124
+     - 110
+     - -16.4 ps
+   * - Slice scan inputs of the late-clocked flag registers
+     - 134
+     - 56
+     - 21
+     - -50.3 ps (-65.4 at SS)
+   * - Slice macro pins, 50 ps hold in the macro's view
+     - 386
+     - 34
+     - 13
+     - -11.5 ps
+   * - Slice scan inputs from the ports
+     - 22
+     - 8
+     - 8
+     - -8.4 ps
+   * - Top inputs, minimum delay 0
+     - 1,741
+     - 1,201
+     - 308
+     - -38.5 ps (-71.5 at SS)
+   * - Top crossings into ``clk_core``, 33 ps of hold uncertainty
+     - 123
+     - 110
+     - 291
+     - -67.2 ps
+   * - Top crossings into ``clk_axi``
+     - 170
+     - 45
+     - 13
+     - -26.5 ps
+   * - Top registers fed by the slices' outputs
+     - 206
+     - 79
+     - 34
+     - -36.7 ps
+   * - Top scan chains
+     - 1,928
+     - 69
+     - 40
+     - -16.0 ps
+   * - Top outputs, minimum delay 0
+     - 65
+     - 34
+     - 9
+     - -23.1 ps
+   * - Top scan inputs to the slices
+     - 64
+     - 4
+     - 1
+     - -31.8 ps
+
+A buffer counts under the cause of the worst hold path through it. The
+needed ones are those that the estimate for 0 ps at every end keeps. Taken
+out in a copy and routed again, the others (2,389 of the slice's and 3,015
+of the top's) left 2 ends of the slice at -0.78 ps and 3 of the top at
+-1.84 ps. The 174 slice buffers and 524 top buffers whose worst path runs
+between registers of one clock leave no end short when all are out, and the
+estimate keeps 3 and 212 of them only because they lie on the paths above.
+No hold buffer of the top serves a functional slice pin, so the top's extra
+hold margin at the slices' clock pins added none. Note that the estimate and
+the copies were timed on the flow's own extraction. Sign-off read the top's
+hold 5.1 ps worse than the flow did (+6.0 against +11.1 ps at FF), so the
+top's counts are not sign-off figures.
+
+These hold buffers exist only because a constraint is stricter than the
+design needs:
+
+- The slice's earliest input change of 20 ps. Across the hierarchy every
+  path through the slices' 806 functional input buffers keeps at least
+  +39.2 ps at FF and SS with all of them out (the same estimate, worst of
+  the eight slices), so the 384 that the slice's own timing needs, 3,072 in
+  the engine, serve the constraint alone.
+
+Needed by the design, and worth noting:
+
+- The flag registers take their clock through four late-clock buffers, and
+  the chains join them to registers on the plain tree, so 21 scan inputs
+  need up to 65 ps of delay.
+- The macro's view holds every pin 50 ps after the clock, a figure of the
+  ``fakeram_256x128`` model that a real macro may not have.
+- The slices' views read the paths from the slices' outputs as better than
+  flat timing does. Of the top's 206 buffers on them, 17 that the top's own
+  timing could spare are needed in flat timing.
 
 Slice outline
 ~~~~~~~~~~~~~
