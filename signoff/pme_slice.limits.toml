@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: sixteen macros and the cells at 53% start utilization
+# (259.5 x 191.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 49700

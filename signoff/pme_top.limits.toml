@@ -73,3 +73,10 @@ min = 68.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline at RTL freeze: three columns and three rows of slices at their 53% start
+# utilization, 12 um channels, the south band and the northeast keep-out, stretched to
+# 1.25:1 (807.4 x 645.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 522000
