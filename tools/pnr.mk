@@ -1,7 +1,7 @@
 # Place and route recipes
 
 .PHONY: floorplan-slice place-slice views-slice check-floorplan-slice check-floorplan-selftest \
-	picture-slice groute-trial-slice cts-slice groute-slice route-slice eco-slice final-slice gds-slice signoff-early-slice
+	picture-slice groute-trial-slice cts-slice groute-slice route-slice repair-slice final-slice gds-slice signoff-early-slice
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -16,10 +16,10 @@ SLICE_CORNERS := slow typical fast
 laypnr_run = mkdir -p $(SLICE_PNR_LOGS) && \
 	{ PNR_HOOKS=tools/pnr_hooks.tcl $(3) /usr/bin/time -v $(LAYPNR) -exit $(1) > $(2) 2>&1 \
 	  || { tail -n 30 $(2); echo "$(1) failed, see $(2)"; exit 1; }; } && \
-	grep -h 'floorplan:\|place:\|scan: chain\|timing:\|views:\|cts:\|groute:\|route:\|final:\|Elapsed\|Maximum resident' $(2) || true
+	grep -h 'floorplan:\|place:\|scan: chain\|timing:\|views:\|cts:\|groute:\|route:\|repair:\|adders:\|final:\|Elapsed\|Maximum resident' $(2) || true
 
 # Floorplan, macros, pins, taps, grid and scan flops
-SLICE_FLOORPLAN_INPUTS = $(SLICE_PNR)/synth.v $(SLICE_FLOW_COMMON) flow/common/scan.tcl \
+SLICE_FLOORPLAN_INPUTS = $(SLICE_PNR)/synth.v $(SLICE_FLOW_COMMON) flow/common/scan.tcl flow/common/adders.tcl \
 	flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/grid.tcl
 
 floorplan-slice: synth-slice
@@ -96,7 +96,7 @@ groute-trial-slice: place-slice
 	python3 flow/slice/congestion_map.py $(SLICE_PNR)/reports/groute_trial_congestion.rpt \
 	  $(SLICE_PNR)/reports/floorplan.txt doc/images/pme_slice_congestion.png)
 
-# Clock tree, with the macros' clock pins on the register tree, and repair at both corners
+# Clock tree, with the macros clocked ahead of the registers, and repair at both corners
 SLICE_CTS_INPUTS = $(SLICE_PNR)/place.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
 	flow/common/checks.tcl flow/slice/cts.tcl flow/slice/timing_report.tcl
 
@@ -125,18 +125,19 @@ route-slice: groute-slice
 	$(call laypnr_run,flow/slice/route.tcl,$(SLICE_PNR_LOGS)/route.log))
 
 # Repair on the extracted wires of the routed slice, with the touched nets routed again
-SLICE_ECO_INPUTS = $(SLICE_PNR)/route.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
-	flow/common/checks.tcl flow/common/vt_recover.tcl flow/common/via_resistance.tcl flow/slice/eco.tcl
+SLICE_REPAIR_INPUTS = $(SLICE_PNR)/route.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
+	flow/common/checks.tcl flow/common/vt_recover.tcl flow/common/via_resistance.tcl flow/common/net_pins.tcl \
+	flow/slice/repair.tcl
 
-eco-slice: route-slice
-	$(call stage,$(SLICE_PNR)/eco.stamp,$(SLICE_ECO_INPUTS),$(PNR_VERSION),$(SLICE_PNR)/eco.odb,\
-	$(call laypnr_run,flow/slice/eco.tcl,$(SLICE_PNR_LOGS)/eco.log))
+repair-slice: route-slice
+	$(call stage,$(SLICE_PNR)/repair.stamp,$(SLICE_REPAIR_INPUTS),$(PNR_VERSION),$(SLICE_PNR)/repair.odb,\
+	$(call laypnr_run,flow/slice/repair.tcl,$(SLICE_PNR_LOGS)/repair.log))
 
 # Fill, final DEF and netlist, extraction and timing at both corners
-SLICE_FINAL_INPUTS = $(SLICE_PNR)/eco.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
-	flow/common/checks.tcl flow/common/vt_recover.tcl flow/common/via_resistance.tcl flow/slice/final.tcl flow/slice/timing_report.tcl
+SLICE_FINAL_INPUTS = $(SLICE_PNR)/repair.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
+	flow/common/checks.tcl flow/common/vt_recover.tcl flow/common/vt_margin.tcl flow/common/via_resistance.tcl flow/slice/final.tcl flow/slice/timing_report.tcl
 
-final-slice: eco-slice
+final-slice: repair-slice
 	$(call stage,$(SLICE_PNR)/final.stamp,$(SLICE_FINAL_INPUTS),$(PNR_VERSION),\
 	$(SLICE_PNR)/final.odb $(SLICE_FINAL)/pme_slice.def $(SLICE_FINAL)/pme_slice.v,\
 	$(call laypnr_run,flow/slice/final.tcl,$(SLICE_PNR_LOGS)/final.log))
@@ -198,7 +199,7 @@ top_pnr_views = $(foreach file,$(TOP_PNR_SLICE_LEF) $(TOP_PNR_SLICE_LIB),\
 # Floorplan, slices, keep-out, taps, pins, grid, decoupling and scan flops
 TOP_FLOORPLAN_INPUTS = $(TOP_PNR_NETLIST) $(TOP_PNR_SLICE_LEF) $(TOP_PNR_SLICE_LIB) $(TOP_PNR_SDC) \
 	flow/top/setup.tcl flow/top/floorplan.tcl flow/top/slices.tcl flow/top/keepout.tcl \
-	flow/top/pins.tcl flow/top/regions.tcl flow/top/pdn.tcl flow/top/decap.tcl flow/top/scan.tcl
+	flow/top/pins.tcl flow/top/regions.tcl flow/top/pdn.tcl flow/top/decap.tcl flow/top/scan.tcl flow/common/adders.tcl
 TOP_FLOORPLAN_OUTPUTS = $(TOP_PNR_DIR)/floorplan.odb $(TOP_PNR_DIR)/floorplan.def \
 	$(TOP_PNR_DIR)/floorplan.txt $(TOP_PNR_DIR)/power_sources.toml
 
@@ -241,7 +242,7 @@ route-top: cts-top
 
 # Northeast decoupling, fill, the final layout, extraction and timing at both corners
 TOP_FINAL_INPUTS = $(TOP_PNR_DIR)/route.odb $(TOP_PNR_SLICE_LIBS) $(TOP_PNR_SDC) $(TOP_PNR_HOOKS) \
-	flow/top/setup.tcl flow/common/via_resistance.tcl flow/common/vt_recover.tcl flow/common/vt_margin.tcl flow/top/final.tcl flow/top/decap.tcl flow/top/clock_report.tcl flow/top/stage_report.tcl
+	flow/top/setup.tcl flow/common/via_resistance.tcl flow/common/vt_recover.tcl flow/common/vt_margin.tcl flow/common/net_pins.tcl flow/top/final.tcl flow/top/decap.tcl flow/top/clock_report.tcl flow/top/stage_report.tcl
 TOP_FINAL_OUTPUTS = $(TOP_PNR_DIR)/final/pme_top.odb $(TOP_PNR_DIR)/final/pme_top.def $(TOP_PNR_DIR)/final/pme_top.v \
 	$(TOP_PNR_DIR)/final/pme_top.spef $(TOP_PNR_DIR)/reports/final_summary.rpt $(TOP_PNR_DIR)/reports/final_clocks.rpt
 

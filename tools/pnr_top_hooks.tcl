@@ -17,7 +17,7 @@ proc hook_top_before_repair {} {
 proc hook_top_routed_repair {rules} {
   set start [clock milliseconds]
   tool_hook before_repair
-  repair_routed_timing -rounds 2 -more_rounds -hold_margin 20 -extract_args [list -ext_model_file $rules] \
+  repair_routed_timing -rounds 2 -more_rounds -setup_margin $::top_setup_margin -hold_margin 20 -extract_args [list -ext_model_file $rules] \
     -route_args {-droute_time_limit 900}
   puts [format "time: %-22s %6.1f s" "routed repair" [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
