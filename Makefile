@@ -43,6 +43,10 @@ include tools/xprop.mk
 # Own checks: scan shift, threshold share, flat timing
 include tools/checks.mk
 
+# Kit update for the ECO, and its trial on the signed-off layouts
+include eco/eco.mk
+include tools/eco_trial.mk
+
 # Continuous integration, the project's test command
 .PHONY: ci
 ci:
