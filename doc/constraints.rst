@@ -109,14 +109,27 @@ the pin's buffer, its wire and its setup time, and a flop at an output has
 timed once with the slice's timing view, and the top's flop, wire and
 repeaters get the same 762.7 ps.
 
-The earliest change of a functional input is 20 ps after the mean clock
-arrival, because every such input is driven by a register of the top, whose
-clock-to-output time at FF is above that. Every scan input reaches a slice
-through at least two of the top's repeaters and gets the same 20 ps. The
-scan enable comes through the top's broadcast tree and may change at the
-clock edge (minimum 0). The top's timing checks the real earliest arrival at every
-slice pin against the slice's timing view, and the flat check across both
-levels times the whole path.
+The earliest change of a functional input is 40 ps after the mean clock
+arrival. Every such input is driven by a register of the top through the
+top's broadcast tree or channel wire, and on pnr-top-09 the earliest reached a
+slice pin 66.5 ps after the slice's mean register clock at FF (u_slice0
+``cfg_valid``, flat timing of bdeb201's layouts). An earlier bound of 20 ps
+made the slice pad its input paths with hold buffers that the flat timing did
+not need (the Tiznit-PME specification, section Hold buffers), and these took
+the setup time of the same paths at SS. Every scan input reaches a slice
+through at least two of the top's repeaters and keeps 20 ps. The scan enable
+comes through the top's broadcast tree and may change at the clock edge
+(minimum 0). The top's timing checks the real earliest arrival at every slice
+pin against the slice's timing view, and the flat check across both levels
+times the whole path.
+
+The slice's timing views carry the 5% derate inside the slice. OpenSTA's
+timing model leaves set_timing_derate out of its setup and hold arcs, so the
+views' session measures, for each input, the slack that the derates take from
+its paths inside the slice (inputs timed from the clock's edge, with and
+without the derates) and adds it to that input's arcs: about 15 ps of setup
+and 16 ps of hold at SS on the layout of bdeb201. The top's own derate covers
+the views' clock-to-output arcs.
 
 In the shift mode every slice port has 4,000 ps (40% of 10 ns) outside, as
 at the top.
@@ -125,8 +138,9 @@ Exceptions
 ----------
 
 The design has no multicycle paths. The exceptions are a case analysis on
-``scan_en`` in each mode and, at the top, one false path of the setup check
-from the slices' scan inputs in the functional mode.
+``scan_en`` in each mode and one false path of the setup check from the scan
+inputs in the functional mode, at the top from the slices' scan inputs and in
+the slice from every scan input.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +156,16 @@ from the slices' scan inputs in the functional mode.
      - ``scan_en`` = 1
      - The shift mode times the chains alone, and the functional mode times the
        capture.
+   * - ``func``, slice
+     - no setup check from ``scan_in[0]`` to ``scan_in[7]``
+     - With ``scan_en`` at 0 every scan flop takes its functional input, so no
+       scan input reaches a register's output in this mode. The slice's
+       equivalence check (sign-off's equiv, which holds ``scan_en`` at 0)
+       proves it: the netlist matches an RTL that never reads ``scan_in``. The
+       scan inputs' setup is timed in the shift mode, and their hold in both
+       modes. The check had been the slice's worst path at sign-off
+       (``scan_in[4]`` to ``beat_q[80]``, +0.27 ps in signoff-pme_slice-05),
+       and the swaps to SLVT that it had asked for are no longer made.
    * - ``func``, top
      - no setup check from ``scan_in[0]`` to ``scan_in[63]``
      - With ``scan_en`` at 0 every scan flop takes its functional input, so no

@@ -40,10 +40,20 @@ set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -max 762.7 [all_inputs -no_clocks]
 
 # Earliest inputs
-# Every functional input comes from a register of the top, whose clock-to-output at FF is above
-# 20 ps, and every scan input through at least two of the top's repeaters, so no input changes
-# earlier. The top's timing holds it to that at each slice pin.
-set_input_delay {*}$core -min 20 [get_ports -filter "direction == input" {beat_* cfg_* match_credit rst_core_n scan_in*}]
+# Every functional input comes from a register of the top through the top's broadcast tree or
+# channel wire, and on pnr-top-09 the earliest reached a slice pin 66.5 ps after the slice's mean
+# register clock at FF (flat timing, u_slice0 cfg_valid). Every scan input passes at least two of
+# the top's repeaters, and a register's clock-to-output at FF is above 20 ps. The top's timing
+# holds each slice pin to these bounds through the views' hold arcs.
+set_input_delay {*}$core -min 40 [get_ports -filter "direction == input" {beat_* cfg_* match_credit rst_core_n}]
+set_input_delay {*}$core -min 20 [get_ports -filter "direction == input" {scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max 762.7 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# Scan inputs hold no setup check in this mode
+# With scan_en held at 0 every scan flop takes its functional input, so no scan input reaches a
+# register's output. The slice's equivalence check proves it: it holds scan_en at 0 and matches
+# the netlist against an RTL that never reads scan_in. The inputs' setup is timed in the shift
+# mode and their hold stays timed here.
+set_false_path -setup -from [get_ports {scan_in[*]}]

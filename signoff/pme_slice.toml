@@ -34,14 +34,20 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 name = ["scan_en"]
 input_ns = [0.0, 0.7627]
 
-# Every functional input comes from a register of the top, whose clock-to-output at FF is above
-# 20 ps, and every scan input through at least two of the top's repeaters, so no input changes
+# Every functional input comes from a register of the top through the top's broadcast tree or
+# channel wire, and changes no earlier than 40 ps after the clock (66.5 ps on pnr-top-09 in flat
+# timing at FF); every scan input passes at least two of the top's repeaters, so it changes no
 # earlier than 20 ps after the clock. The top's timing holds each slice pin to that.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.02, 0.7627]
+input_ns = [0.04, 0.7627]
 output_ns = [0.0, 0.7627]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.02, 0.7627]
 
 [[timing.port]]
 name = ["*"]

@@ -106,16 +106,41 @@ proc scan_cut_port_driver {port_net} {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
       $iterm disconnect
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        set used 0
-        foreach other [$inst getITerms] {
-          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-            set used 1
-          }
+      scan_drop_unloaded $inst
+    }
+  }
+}
+
+# Remove a tie, buffer or inverter that drives nothing, and then its own idle driver
+proc scan_drop_unloaded {inst} {
+  if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getBTerms]] > 0} {
+        return
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          return
         }
-        if {!$used} {
-          odb::dbInst_destroy $inst
-        }
+      }
+    } else {
+      lappend inputs $net
+    }
+  }
+  puts "scan: removed [$inst getName] ([[$inst getMaster] getName]), which drove nothing"
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        scan_drop_unloaded [$iterm getInst]
       }
     }
   }

@@ -1,11 +1,10 @@
 # Threshold voltage swaps that keep a setup margin
 
 # Swap the LVT data cells whose outputs keep less than a setup margin to SLVT, clock cells left
-# out, and with registers set, the registers that end such paths too; then take back each swap
-# that leaves one of the cell's pins with less than a hold margin. Registers stay out where they
-# are to stay LVT. The slice's final stage holds the first copy of this procedure, with the
-# registers always in. Needs flow/common/vt_recover.tcl. Returns the cells that kept their swap.
-proc vt_speedup_margin {setup_margin hold_margin registers} {
+# out, then take back each swap that leaves one of the cell's pins with less than a hold margin.
+# Registers stay LVT (vt_slvt_twin). Needs flow/common/vt_recover.tcl. Returns the cells that kept
+# their swap.
+proc vt_speedup_margin {setup_margin hold_margin} {
   set block [ord::get_db_block]
   set candidates [dict create]
   foreach inst [$block getInsts] {
@@ -13,27 +12,11 @@ proc vt_speedup_margin {setup_margin hold_margin registers} {
       dict set candidates [$inst getName] $inst
     }
   }
-  set ends {}
-  if {$registers} {
-    set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-                -slack_max $setup_margin]
-  }
-  foreach path $ends {
-    set end [get_property $path endpoint]
-    if {[get_property $end is_port]} {
-      continue
-    }
-    set inst [$block findInst [get_full_name [get_property $end instance]]]
-    if {$inst ne "NULL"} {
-      dict set candidates [$inst getName] $inst
-    }
-  }
   set swapped {}
   dict for {name inst} $candidates {
     set master [$inst getMaster]
     set twin [vt_slvt_twin $master]
-    if {$twin eq "NULL" || [$inst isDoNotTouch] || [vt_drives_clock $inst]
-        || (!$registers && [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]])} {
+    if {$twin eq "NULL" || [$inst isDoNotTouch] || [vt_drives_clock $inst]} {
       continue
     }
     $inst swapMaster $twin

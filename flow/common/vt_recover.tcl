@@ -84,9 +84,13 @@ proc vt_slvt_share {} {
   return [list $slvt $cells]
 }
 
-# Return the LVT twin's SLVT twin of a master, or NULL
+# Return the SLVT twin of an LVT master, or NULL
+# Flops, latches and clock gates keep LVT: the kit update bans their SLVT twins.
 proc vt_slvt_twin {master} {
   if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} {
+    return NULL
+  }
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $base]} {
     return NULL
   }
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]

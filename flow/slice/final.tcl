@@ -3,6 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_root/flow/common/checks.tcl
 source $flow_root/flow/common/vt_recover.tcl
+source $flow_root/flow/common/vt_margin.tcl
 source $flow_root/flow/common/via_resistance.tcl
 set_thread_count $thread_count
 set reports $build_dir/reports
@@ -10,72 +11,9 @@ set final_dir $build_dir/final
 file mkdir $reports $final_dir
 set stage_start [clock seconds]
 
-# Swap the LVT data cells whose outputs keep less than a setup margin to SLVT, clock cells left
-# out, and the registers that end such paths with them; then take back each swap that leaves one
-# of the cell's pins with less than a hold margin.
-# Sign-off read the slice's macro-to-state paths 3.6 ps worse than this stage's timing did
-# (runs/signoff-pme_slice-04), so the swap above, which stops at 0 ps, left them short. Here
-# the paths keep a margin. Their data cells were SLVT already, and the registers at their ends
-# LVT, whose SLVT twins have the shorter setup time. The clock cells stay as the first swap
-# leaves them, so that the tree that the slice's timing views carry to the top moves no
-# further; a single swap at 15 ps with the clock cells in had left the worst path 5 ps later
-# (runs/pnr-slice-05). Returns the cells that kept their swap.
-proc vt_speedup_data {setup_margin hold_margin} {
-  set block [ord::get_db_block]
-  set candidates [dict create]
-  foreach inst [$block getInsts] {
-    if {[vt_output_slack $inst 1e9] < $setup_margin} {
-      dict set candidates [$inst getName] $inst
-    }
-  }
-  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-                  -slack_max $setup_margin] {
-    set end [get_property $path endpoint]
-    if {[get_property $end is_port]} {
-      continue
-    }
-    set inst [$block findInst [get_full_name [get_property $end instance]]]
-    if {$inst ne "NULL"} {
-      dict set candidates [$inst getName] $inst
-    }
-  }
-  set swapped {}
-  dict for {name inst} $candidates {
-    set master [$inst getMaster]
-    set twin [vt_slvt_twin $master]
-    if {$twin eq "NULL" || [$inst isDoNotTouch] || [vt_drives_clock $inst]} {
-      continue
-    }
-    $inst swapMaster $twin
-    lappend swapped [list $inst $master]
-  }
-  set restored 0
-  foreach item $swapped {
-    lassign $item inst master
-    set name [string map {[ \\[ ] \\]} [$inst getName]]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
-        continue
-      }
-      set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
-      if {$pin eq ""} {
-        continue
-      }
-      set slack [get_property $pin slack_min]
-      if {$slack ne "" && $slack ne "INF" && $slack < $hold_margin} {
-        $inst swapMaster $master
-        incr restored
-        break
-      }
-    }
-  }
-  puts "vt: [llength $swapped] LVT cells on paths under $setup_margin ps swapped to SLVT, $restored taken back under $hold_margin ps of hold"
-  return [expr {[llength $swapped] - $restored}]
-}
-
 # Load the repaired slice
 kit_read_corners $repair_corners
-read_db $build_dir/eco.odb
+read_db $build_dir/repair.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -98,7 +36,7 @@ vt_speedup 0.0 3
 puts [format "final: setup %.1f ps after the swap" [sta::worst_slack -max]]
 vt_speedup_inputs 15.0
 puts [format "final: setup %.1f ps, hold %.1f ps after the input swap" [sta::worst_slack -max] [sta::worst_slack -min]]
-vt_speedup_data 8.0 5.0
+vt_speedup_margin $vt_speedup_margin 5.0
 puts [format "final: setup %.1f ps, hold %.1f ps after the data swap" [sta::worst_slack -max] [sta::worst_slack -min]]
 lassign [vt_slvt_share] slvt cells
 puts "final: SLVT $slvt of $cells cells, [format %.1f [expr {100.0 * $slvt / $cells}]]%"

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source $flow_root/flow/common/scan.tcl
+source $flow_root/flow/common/adders.tcl
 set_thread_count $thread_count
 file mkdir $build_dir/reports
 
@@ -132,6 +133,7 @@ source $flow_root/flow/slice/grid.tcl
 if {[scan_swap_flops $scan_flop_map scan_en] > 0} {
   error "floorplan: flops without a scan twin"
 }
+replace_sum_only_adders
 global_connect
 
 # Record the outline

@@ -39,7 +39,7 @@ if {$repair} {
   # Keep slew 20% inside the limit, since detailed routing lengthens the nets over the macros
   repair_design -slew_margin 20 {*}[tool_option repair_design]
   tool_hook before_repair_timing
-  repair_timing -setup {*}[tool_option repair_timing]
+  repair_timing -setup -setup_margin $setup_margin {*}[tool_option repair_timing]
   repair_timing -hold -hold_margin $hold_margin {*}[tool_option repair_timing]
   detailed_placement
   check_placement -verbose

@@ -114,11 +114,30 @@ set clock_max_skew 25
 set late_clock_pattern {u_match\.(reject|flag_any\\?\[\d+\\?\]|flag_multi\\?\[\d+\\?\])\$.*}
 set late_clock_buffer BUFx2_ASAP7_75t_L
 set late_clock_stages 4
-set hold_margin 10
+set hold_margin [setting_env SLICE_HOLD_MARGIN 10]
+set setup_margin [setting_env SLICE_SETUP_MARGIN 25]
+# Gated branches of R and R_prev: their gates, their registers, the most buffers and the distance
+# from the tree's mean that is left
+set gated_branches {
+  u_compute.u_state_gate.u_cell {^u_compute\.state\\?\[}
+  u_compute.u_saved_gate.u_cell {^u_compute\.saved\\?\[}
+}
+set gated_branch_stages 6
+set gated_branch_tolerance [setting_env SLICE_GATED_BRANCH_TOLERANCE 5]
+# Macro clocks: the advance on the tree's mean aimed at, and what the buffer that drives each one
+# takes
+set macro_clock_advance [setting_env SLICE_MACRO_CLOCK_ADVANCE 45]
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_stage 30
 
 # Global route. Over the macros M6 carries only long straight wires, so its
 # tracks are given in full.
 set route_adjustments {M2 0.25 M3 0.1 M4 0.25 M5 0.1 M6 0.0}
+
+# Threshold swaps on the routed wires: SLVT cells go back to LVT where their paths keep the first
+# margin, and LVT data cells take SLVT where they keep less than the second
+set vt_recover_margin [setting_env SLICE_VT_RECOVER_MARGIN 50]
+set vt_speedup_margin [setting_env SLICE_VT_SPEEDUP_MARGIN 25]
 
 # Fill
 # Each threshold's rows need fillers of their own implant

@@ -36,7 +36,6 @@ balance_domains
 # Take the port budgets from the trees
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-top_slice_margins
 estimate_parasitics -placement
 puts [format "tree: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
 
@@ -45,7 +44,7 @@ puts [format "tree: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max
 # broadcast trees are open to hold buffers alone, which stand at their ends.
 set start [clock milliseconds]
 tool_hook before_repair
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $top_setup_margin -repair_tns 100
 set held_nets [get_nets -of_objects [get_pins -of_objects [get_cells {*_feed* broadcast_*}]]]
 unset_dont_touch $held_nets
 repair_timing -hold -hold_margin 10

@@ -5,6 +5,7 @@ source [file dirname [info script]]/clock_report.tcl
 source [file dirname [file dirname [info script]]]/common/via_resistance.tcl
 source [file dirname [file dirname [info script]]]/common/vt_recover.tcl
 source [file dirname [file dirname [info script]]]/common/vt_margin.tcl
+source [file dirname [file dirname [info script]]]/common/net_pins.tcl
 
 read_db $out_dir/route.odb
 set ::clock_tree_built 1
@@ -83,19 +84,7 @@ foreach net [$block getNets] {
     }
     dict set drivers [[$driver getInst] getName] [$driver getInst]
 }
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]
-    }
-    return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    dict set before [$net getName] [net_pins $net]
-}
+set before [net_pins $block]
 global_route -start_incremental
 set upsized 0
 dict for {name inst} $drivers {
@@ -119,9 +108,10 @@ foreach net $spaced_nets {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 set touched [llength $spaced_nets]
+set after [net_pins $block]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
-    if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net]} {
+    if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [dict get $after [$net getName]]} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -133,12 +123,11 @@ global_route -end_incremental
 puts "final: $crossing nets cross a slice, [llength $spaced_nets] over 180 ps spaced, [dict size $drivers] drivers, $upsized upsized, $fixed_drivers driven by a slice; $touched nets to route again"
 detailed_route -output_drc $out_dir/reports/final_drc.rpt -verbose 1
 
-# Speed the data cells of the paths that keep under 10 ps of setup
+# Speed the data cells of the paths that keep under the setup margin
 # The routed repair's hold buffers on the input ports' paths left the first layout of
-# pnr-top-09 at -5.0 ps on 12 ends. Every LVT data cell whose outputs keep under 10 ps takes its
-# SLVT twin, with the same footprint and pins, so the routes stand; registers stay LVT, and a
-# swap that leaves a pin of the cell under 5 ps of hold is taken back. The slices' margins hold
-# here too, so that the swap serves the paths into the slices as flat timing reads them.
+# pnr-top-09 at -5.0 ps on 12 ends. Every LVT data cell whose outputs keep under the margin takes
+# its SLVT twin, with the same footprint and pins, so the routes stand; registers stay LVT, and a
+# swap that leaves a pin of the cell under 5 ps of hold is taken back.
 file mkdir $out_dir/final
 kit_via_resistance $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -146,12 +135,8 @@ write_spef $out_dir/final/routed.spef
 foreach corner $top_corners {
     read_spef -corner $corner $out_dir/final/routed.spef
 }
-top_slice_margins
-puts [format "final: setup %.1f ps, hold %.1f ps before the swap, with the slices' margins" [worst_slack -max] [worst_slack -min]]
-vt_speedup_margin 10.0 5.0 0
-puts [format "final: setup %.1f ps, hold %.1f ps after the swap, with the slices' margins" [worst_slack -max] [worst_slack -min]]
-unset_clock_uncertainty -setup -hold [get_pins -of_objects [get_cells -filter "ref_name == pme_slice" *] -filter "name == clk_core"]
-read_sdc $::env(TOP_SDC)
+puts [format "final: setup %.1f ps, hold %.1f ps before the swap" [worst_slack -max] [worst_slack -min]]
+vt_speedup_margin $top_setup_margin 5.0
 puts [format "final: setup %.1f ps, hold %.1f ps after the swap" [worst_slack -max] [worst_slack -min]]
 
 # Fill the northeast cell with decoupling cells

@@ -78,6 +78,10 @@ source [file dirname [info script]]/pins.tcl
 source [file dirname [info script]]/scan.tcl
 scan_swap_flops
 
+# Rebuild the adders whose carry nothing reads
+source [file dirname [info script]]/../common/adders.tcl
+replace_sum_only_adders
+
 # Fence the band
 source [file dirname [info script]]/regions.tcl
 

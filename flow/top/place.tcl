@@ -99,11 +99,11 @@ set start [clock milliseconds]
 detailed_placement
 estimate_parasitics -placement
 tool_hook before_repair
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $top_setup_margin -repair_tns 100
 set feedthroughs [get_cells [scan_port_buffers]]
 set_dont_touch $feedthroughs
 set_false_path -to [get_ports scan_out*]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $top_setup_margin -repair_tns 100
 unset_path_exceptions -to [get_ports scan_out*]
 unset_dont_touch $feedthroughs
 set_dont_touch $feed_cells

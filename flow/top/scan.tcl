@@ -130,16 +130,29 @@ proc scan_drive_port {port net {buffered 1}} {
     }
 }
 
-# Remove tie cells that drive nothing
+# Remove ties, buffers and inverters that drive nothing, and then their idle drivers
 proc scan_drop_idle_ties {} {
     set block [scan_block]
-    foreach inst [$block getInsts] {
-        if {![string match TIE* [[$inst getMaster] getName]]} continue
-        set used 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} continue
+            set used 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set net [$iterm getNet]
+                if {[llength [$net getBTerms]] > 0} { set used 1 }
+                foreach other [$net getITerms] {
+                    if {[$other isInputSignal]} { set used 1 }
+                }
+            }
+            if {!$used} {
+                puts "scan: removed [$inst getName] ([[$inst getMaster] getName]), which drove nothing"
+                odb::dbInst_destroy $inst
+                incr removed
+            }
         }
-        if {!$used} { odb::dbInst_destroy $inst }
     }
 }
 

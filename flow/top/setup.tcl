@@ -44,20 +44,10 @@ proc top_dont_use {} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 }
 
-# Keep more setup and hold at the slices' pins in the repairs
-# The slices' timing views carry none of the constraints' 5% derate on the slice's own clock
-# tree and input paths, which flat timing across the hierarchy applies. On u_slice6's
-# cfg_wdata[156] in pnr-top-08, the view's setup arc was -165.6 ps where the derated paths inside
-# the slice gave -146.9 ps, so the views read setup 18.7 ps better than the flat check did
-# (-15.7 ps there). Hold at the slices' inputs read about 15 ps better (the flat check on
-# pnr-top-05's first layout: -10.1 ps at FF where the views gave +5.2 ps). The repairs therefore
-# aim 20 ps higher for setup and 15 ps higher for hold at every slice. This is a repair target
-# only; the final timing and sign-off read the constraints as written.
-proc top_slice_margins {} {
-    set pins [get_pins -of_objects [get_cells -filter "ref_name == pme_slice" *] -filter "name == clk_core"]
-    set_clock_uncertainty -setup 48.3 $pins
-    set_clock_uncertainty -hold 23 $pins
-}
+# Setup slack that the repairs aim to keep
+# The kit update raises wire capacitance by 12%, and its ECO may only resize, buffer, swap and
+# skew, so the first closure keeps at least 20 ps at SS, with a few more for the router.
+set top_setup_margin 25
 
 # Set wire values
 proc top_wire_rc {} {

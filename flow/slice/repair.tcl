@@ -4,38 +4,19 @@ source [file dirname [info script]]/settings.tcl
 source $flow_root/flow/common/checks.tcl
 source $flow_root/flow/common/vt_recover.tcl
 source $flow_root/flow/common/via_resistance.tcl
+source $flow_root/flow/common/net_pins.tcl
 set_thread_count $thread_count
 set reports $build_dir/reports
-set eco_dir $build_dir/eco
-file mkdir $reports $eco_dir
+set repair_dir $build_dir/repair
+file mkdir $reports $repair_dir
 set stage_start [clock seconds]
 
-# Return each signal net's pins with their places, to find the nets that the repair touches.
-# A master is named without its threshold flavour, since a swap of flavour keeps the footprint
-# and the pins, and so needs no new wires.
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] {} footprint
-      lappend list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] $footprint
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
-
 # Report the slack at both corners
-proc eco_slack {label} {
+proc repair_slack {label} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set total [sta::total_negative_slack -max]
-  puts [format "eco: %s, setup %.1f ps (total %.1f ps), hold %.1f ps" $label $setup $total $hold]
+  puts [format "repair: %s, setup %.1f ps (total %.1f ps), hold %.1f ps" $label $setup $total $hold]
 }
 
 # Load the routed slice
@@ -51,21 +32,21 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 # Time on the extracted wires
 kit_via_resistance $kit_dir/setRC.tcl
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $eco_dir/routed.spef
+write_spef $repair_dir/routed.spef
 foreach corner $repair_corners {
-  read_spef -corner $corner $eco_dir/routed.spef
+  read_spef -corner $corner $repair_dir/routed.spef
 }
-eco_slack "routed"
+repair_slack "routed"
 
 # Swap SLVT cells back to LVT where the extracted paths have room
 # The repairs on the global routes use SLVT freely, against the share limit of 32%. The swap
 # comes ahead of the slew repair, so that the repair sees the slower cells' slews.
 lassign [vt_slvt_share] slvt cells
-puts "eco: SLVT $slvt of $cells cells before the swap"
-vt_recover 30.0 3
+puts "repair: SLVT $slvt of $cells cells before the swap"
+vt_recover $vt_recover_margin 3
 lassign [vt_slvt_share] slvt cells
-puts "eco: SLVT $slvt of $cells cells after the swap, [format %.1f [expr {100.0 * $slvt / $cells}]]%"
-eco_slack "swapped"
+puts "repair: SLVT $slvt of $cells cells after the swap, [format %.1f [expr {100.0 * $slvt / $cells}]]%"
+repair_slack "swapped"
 
 # Repair slew and hold on the routed wires
 # The masks' nets are kept through the earlier repairs so that their structure stands; here
@@ -74,7 +55,7 @@ eco_slack "swapped"
 # repair touched 4,000 nets, whose new routes took more than the repair had won. The scan
 # enable is left free, as in the earlier repairs, so that shift paths get their hold. Hold
 # keeps 5 ps, since the wires are the router's own from here on.
-proc eco_repair {slew_margin} {
+proc repair_slew_hold {slew_margin} {
   global block
   set kept_nets {}
   foreach net [$block getNets] {
@@ -83,7 +64,7 @@ proc eco_repair {slew_margin} {
       $net setDoNotTouch 0
     }
   }
-  puts "eco: [llength $kept_nets] kept nets opened for the repairs"
+  puts "repair: [llength $kept_nets] kept nets opened for the repairs"
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   repair_design -slew_margin $slew_margin {*}[tool_option repair_design]
@@ -98,7 +79,7 @@ proc eco_repair {slew_margin} {
 # repair_design reckons a net's slew from its global route, and a few nets that it buffers
 # come out of detailed routing longer than that (up to 395 ps against the kit's 320 ps on the
 # first layouts of this stage). Their drivers are buffers that the repairs added.
-proc eco_upsize {limit_ps} {
+proc repair_upsize {limit_ps} {
   global block
   set ladders {
     {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
@@ -141,22 +122,22 @@ proc eco_upsize {limit_ps} {
       }
     }
     if {$stronger eq "" || $stronger eq "NULL"} {
-      puts "eco: $name ($master) drives a net over its slew limit and has no stronger twin"
+      puts "repair: $name ($master) drives a net over its slew limit and has no stronger twin"
       continue
     }
     $inst swapMaster $stronger
     incr upsized
   }
-  puts "eco: [dict size $drivers] drivers of nets over [format %.0f $limit_ps] ps, $upsized upsized"
+  puts "repair: [dict size $drivers] drivers of nets over [format %.0f $limit_ps] ps, $upsized upsized"
 }
 
 # One round of edits on the routed slice, with the touched nets routed again
-proc eco_round {round edit} {
-  global block func_sdc reports kit_dir eco_dir repair_corners min_route_layer max_route_layer
+proc repair_round {round edit} {
+  global block func_sdc reports kit_dir repair_dir repair_corners min_route_layer max_route_layer
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $eco_dir/round$round.spef
+  write_spef $repair_dir/round$round.spef
   foreach corner $repair_corners {
-    read_spef -corner $corner $eco_dir/round$round.spef
+    read_spef -corner $corner $repair_dir/round$round.spef
   }
   set before [net_pins $block]
   global_route -start_incremental
@@ -180,37 +161,56 @@ proc eco_round {round edit} {
       incr touched
     }
   }
-  puts "eco: round $round, $touched nets to route again"
+  puts "repair: round $round, $touched nets to route again"
   global_route -end_incremental
   read_sdc $func_sdc
 
   detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
-    -output_drc $reports/eco_drc_$round.rpt -verbose 1 {*}[tool_option detailed_route]
+    -output_drc $reports/repair_drc_$round.rpt -verbose 1 {*}[tool_option detailed_route]
 }
 
 # Return the number of pins over their slew limit on freshly extracted wires
-proc eco_slew_misses {round} {
-  global kit_dir eco_dir repair_corners
+proc repair_slew_misses {round} {
+  global kit_dir repair_dir repair_corners
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $eco_dir/check$round.spef
+  write_spef $repair_dir/check$round.spef
   foreach corner $repair_corners {
-    read_spef -corner $corner $eco_dir/check$round.spef
+    read_spef -corner $corner $repair_dir/check$round.spef
   }
   set misses [sta::max_slew_violation_count]
-  eco_slack "round $round routed"
-  puts "eco: round $round routed, $misses pins over their slew limit"
+  repair_slack "round $round routed"
+  puts "repair: round $round routed, $misses pins over their slew limit"
   return $misses
 }
 
-# The first round repairs what the routed layout shows. Where the new routes leave nets over
-# the limit, later rounds drive them harder, on the extracted wires, with 10% in hand.
-eco_round 1 {eco_repair 10}
-set round 1
-while {[eco_slew_misses $round] > 0 && $round < 3} {
-  incr round
-  eco_round $round {eco_upsize 288.0}
+# Repair with the layout tool's own routed repair where the hook file has one. Otherwise the
+# first round repairs what the routed layout shows, and where the new routes leave nets over the
+# limit, later rounds drive them harder, on the extracted wires, with 10% in hand.
+if {[info commands hook_routed_repair] ne ""} {
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend kept_nets $net
+      $net setDoNotTouch 0
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  tool_hook routed_repair
+  foreach net $kept_nets {
+    $net setDoNotTouch 1
+  }
+  read_sdc $func_sdc
+  repair_slew_misses 1
+} else {
+  repair_round 1 {repair_slew_hold 10}
+  set round 1
+  while {[repair_slew_misses $round] > 0 && $round < 3} {
+    incr round
+    repair_round $round {repair_upsize 288.0}
+  }
 }
-check_antennas -report_file $reports/eco_antenna.rpt
+check_antennas -report_file $reports/repair_antenna.rpt
 
-write_db $build_dir/eco.odb
-puts "eco: [expr {[clock seconds] - $stage_start}] s, written $build_dir/eco.odb"
+write_db $build_dir/repair.odb
+puts "repair: [expr {[clock seconds] - $stage_start}] s, written $build_dir/repair.odb"
