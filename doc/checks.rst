@@ -147,3 +147,127 @@ checks to ``runs/own_checks.csv``. Rows are never rewritten. Each row holds
 the figure, its value and limit, the level, the time of recording in UTC
 as the run, and the files that were checked. Self-test logs are not
 recorded.
+
+Continuous integration
+----------------------
+
+The test command is ``make ci``, which runs ``tests/ci.sh`` from the root
+of the repository. On a clean checkout ``.ci/run`` first installs what the
+machine image lacks and then calls it. The script runs ten steps. After the
+tool check they go in three lanes side by side. Within a lane each step
+starts when the one before it has ended, and the four steps that read the
+placed slice start together. Each step writes its log to
+``build/ci/STEP.log`` and prints a line when it starts and when it passes
+or fails. A step that fails, crashes or can't run counts as failed, and so
+does a step whose input step failed, which is then not started. The run
+ends with the failed steps and the count of passed and failed steps, and
+exits non-zero when any step failed. An interrupt stops every lane.
+
+The function checks take longer than all other steps together. The
+sign-off command builds the bench three times for them, and the mutant
+build alone converts the RTL on one core for about six minutes before it
+compiles for five or six more. They start first, on ``CI_JOBS`` cores (12
+unless you set it). The other steps take four threads or fewer each, run
+at a lower priority and end within the first five minutes, so the run
+stays near the machine's 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Runs
+     - Starts after
+     - Threads
+     - Trial 1 (s)
+     - Trial 2 (s)
+     - Trial 3 (s)
+   * - ``tools``
+     - Check that every installed tool is on the path
+     -
+     - 1
+     - 0
+     - 1
+     - 0
+   * - ``function``
+     - Sign-off's lock, design, bench, coverage and mutant checks
+     - ``tools``
+     - ``CI_JOBS``
+     - 1460
+     - 1470
+     - 1231
+   * - ``model``
+     - Reference model against a plain search
+     - ``tools``
+     - 1
+     - 37
+     - 33
+     - 19
+   * - ``xprop``
+     - Four-state reset check and its self-test
+     - ``model``
+     - 3
+     - 4
+     - 5
+     - 3
+   * - ``early-top``
+     - Synthesis of the top, then its early sign-off
+     - ``xprop``
+     - 4, then 3
+     - 86
+     - 203
+     - 110
+   * - ``place-slice``
+     - Slice through global placement, with its own checks
+     - ``tools``
+     - 4, then 6
+     - 70
+     - 152
+     - 63
+   * - ``equivalence-slice``
+     - Placed slice netlist against the RTL
+     - ``place-slice``
+     - 4
+     - 21
+     - 48
+     - 22
+   * - ``floorplan-slice``
+     - Floorplan and scan targets, and the check's self-test
+     - ``place-slice``
+     - 1
+     - 17
+     - 36
+     - 16
+   * - ``scan-slice``
+     - Scan shift through every chain, and the check's self-test
+     - ``place-slice``
+     - 4
+     - 10
+     - 19
+     - 10
+   * - ``early-slice``
+     - Early sign-off of the placed slice
+     - ``place-slice``
+     - 3
+     - 141
+     - 255
+     - 190
+   * - Whole run
+     -
+     -
+     -
+     - 1848
+     - 1471
+     - 1231
+
+Every trial ran ``.ci/run`` in a clean clone of commit bdeb201 on 21
+December 2026 (UTC), while other work shared the machine. Trial 1 ran the
+earlier script, which took the steps one after another, with
+``CI_JOBS=8``. Trial 2 ran this script with ``CI_JOBS=8``, before the side
+steps took the lower priority, and trial 3 ran it as it stands, with its
+defaults. The mean one-minute load over the three runs was 13.1, 11.5
+and 8.3, of which the trials themselves used 3.7, 4.5 and 5.3 cores on
+average. Trial 3 met less outside work than the other two, so it doesn't
+show how much of its gain came from the 12 cores and the lower priority.
+Several side steps took longer in trials 2 and 3 than in trial 1, because
+they ran beside the function checks, but none of them was on the critical
+path, which is the mutant build and runs in the function checks.
