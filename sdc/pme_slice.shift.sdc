@@ -35,7 +35,9 @@ set core [at_mean_arrival clk_core]
 
 # Every signal port, 40% of the period
 set_input_delay {*}$core -max 4000 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 20 [get_ports -filter "direction == input" {beat_* cfg_* match_credit rst_core_n scan_in*}]
+# Earliest inputs, as in the functional mode
+set_input_delay {*}$core -min 40 [get_ports -filter "direction == input" {beat_* cfg_* match_credit rst_core_n}]
+set_input_delay {*}$core -min 20 [get_ports -filter "direction == input" {scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max 4000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -52,8 +52,13 @@ input_ns = [0.02, 0.7627]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.02, 4.0]
+input_ns = [0.04, 4.0]
 output_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.02, 4.0]
 
 [[timing.port]]
 name = ["clk_*"]
