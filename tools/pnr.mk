@@ -19,7 +19,7 @@ laypnr_run = mkdir -p $(SLICE_PNR_LOGS) && \
 	grep -h 'floorplan:\|place:\|scan: chain\|timing:\|views:\|cts:\|groute:\|route:\|repair:\|adders:\|final:\|Elapsed\|Maximum resident' $(2) || true
 
 # Floorplan, macros, pins, taps, grid and scan flops
-SLICE_FLOORPLAN_INPUTS = $(SLICE_PNR)/synth.v $(SLICE_FLOW_COMMON) flow/common/scan.tcl flow/common/adders.tcl \
+SLICE_FLOORPLAN_INPUTS = $(SLICE_PNR)/synth.v $(SLICE_FLOW_COMMON) flow/common/scan.tcl flow/common/unloaded.tcl flow/common/adders.tcl \
 	flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/grid.tcl
 
 floorplan-slice: synth-slice
@@ -29,7 +29,7 @@ floorplan-slice: synth-slice
 
 # Global placement, scan chains, repair and timing at the slow corner
 SLICE_PLACE_INPUTS = $(SLICE_PNR)/floorplan.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
-	flow/common/scan.tcl flow/common/checks.tcl flow/slice/place.tcl flow/slice/regions.tcl \
+	flow/common/scan.tcl flow/common/unloaded.tcl flow/common/checks.tcl flow/slice/place.tcl flow/slice/regions.tcl \
 	flow/slice/port_registers.tcl flow/slice/anchors.tcl flow/slice/lanes.tcl flow/slice/crossings.tcl flow/slice/timing_report.tcl
 
 place-slice: floorplan-slice
@@ -56,7 +56,7 @@ views-slice: final-slice
 
 # Floorplan and scan targets on both saved stages
 SLICE_CHECK_INPUTS = $(SLICE_PNR)/floorplan.def $(SLICE_PNR)/place.def flow/check_floorplan.tcl \
-	$(SLICE_FLOW_COMMON) flow/common/scan.tcl
+	$(SLICE_FLOW_COMMON) flow/common/scan.tcl flow/common/unloaded.tcl
 
 check-floorplan-slice: place-slice
 	$(call stage,$(SLICE_PNR)/check_floorplan.stamp,$(SLICE_CHECK_INPUTS),,$(SLICE_PNR_LOGS)/check_floorplan.log,\
@@ -98,7 +98,7 @@ groute-trial-slice: place-slice
 
 # Clock tree, with the macros clocked ahead of the registers, and repair at both corners
 SLICE_CTS_INPUTS = $(SLICE_PNR)/place.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
-	flow/common/checks.tcl flow/slice/cts.tcl flow/slice/timing_report.tcl
+	flow/common/checks.tcl flow/common/unloaded.tcl flow/slice/cts.tcl flow/slice/timing_report.tcl
 
 cts-slice: place-slice
 	$(call stage,$(SLICE_PNR)/cts.stamp,$(SLICE_CTS_INPUTS),$(PNR_VERSION),\
