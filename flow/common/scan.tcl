@@ -1,5 +1,7 @@
 # Scan insertion by odb
 
+source [file join [file dirname [info script]] unloaded.tcl]
+
 # Swap every plain flop for its scan twin, keeping D, CLK and QN; SE goes to
 # the enable port and SI stays open until the chains are stitched.
 proc scan_swap_flops {flop_map enable_port} {
@@ -106,42 +108,7 @@ proc scan_cut_port_driver {port_net} {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
       $iterm disconnect
-      scan_drop_unloaded $inst
-    }
-  }
-}
-
-# Remove a tie, buffer or inverter that drives nothing, and then its own idle driver
-proc scan_drop_unloaded {inst} {
-  if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
-    return
-  }
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      if {[llength [$net getBTerms]] > 0} {
-        return
-      }
-      foreach other [$net getITerms] {
-        if {[$other isInputSignal]} {
-          return
-        }
-      }
-    } else {
-      lappend inputs $net
-    }
-  }
-  puts "scan: removed [$inst getName] ([[$inst getMaster] getName]), which drove nothing"
-  odb::dbInst_destroy $inst
-  foreach net $inputs {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        scan_drop_unloaded [$iterm getInst]
-      }
+      remove_idle_driver $inst
     }
   }
 }

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source $flow_root/flow/common/checks.tcl
+source $flow_root/flow/common/unloaded.tcl
 set_thread_count $thread_count
 set reports $build_dir/reports
 file mkdir $reports
@@ -115,8 +116,10 @@ foreach macro [get_cells -filter "ref_name == $kit_ram_master" *] {
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $clock_net
+  set old_driver [[[$clock_pin getNet] getFirstOutput] getInst]
   $clock_pin disconnect
   $clock_pin connect $clock_net
+  remove_idle_driver $old_driver
   set box [$clock_pin getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
