@@ -78,7 +78,9 @@ committed; its result is in the README's targets table.
      - A response follows only after the core has acted. A transfer that
        meets a core reset completes with SLVERR. ``rst_core_n`` must stay
        low for at least two ``clk_axi`` cycles.
-     - ``+test=dr6_reset_access``
+     - ``+test=dr6_reset_access`` (a core reset first sampled at the
+       ``clk_axi`` edge of a ``WRITE_ENTRY`` handshake: SLVERR, and the
+       entry keeps its old value)
    * - DR-7
      - After a core reset alone, tables survive and masks are cleared, and
        ``in_ready`` rises at once. Every packet then passes with no match.
@@ -216,8 +218,11 @@ requirements against the same rules.
        value, slice by slice, and that such entries and an interrupted
        clear are written again before ``SCAN_ENABLE`` is set.
      - ``+test=dr6_reset_access`` (core reset at each cycle between the
-       write's handshake and its answer; every slice's entry old or new,
-       then rewritten and scanned)
+       write's handshake and its answer, and at the handshake's own edge.
+       Each write reports its outcome. The entry must keep its old value
+       after a reset at the handshake, and the run fails unless SLVERR is
+       seen with both the old and the new value. The entries are then
+       rewritten and scanned)
    * - DR-20
      - ``clk_core`` and ``clk_axi`` enter at two ports, and block timing
        takes their edges as aligned there. Two chip branches of 200 ps

@@ -2948,8 +2948,8 @@ module pme_tb;
     logic [255:0] kept [8];
     logic [255:0] found;
     int answered_okay;
-    int answered_error;
     int error_written;
+    int error_kept;
 
     set = reset_set();
     load_patterns(set, 0);
@@ -3062,8 +3062,8 @@ module pme_tb;
       write_entry(s, 8'h5D, kept[s]);
     end
     answered_okay = 0;
-    answered_error = 0;
     error_written = 0;
+    error_kept = 0;
     for (int offset = 0; offset < 12; offset++) begin
       int slice;
       int lane;
@@ -3104,15 +3104,24 @@ module pme_tb;
       end
       if (result.resp === OKAY) begin
         answered_okay++;
+        note($sformatf("dr6: slice %0d, core reset at handshake + %0d: OKAY, entry holds the new value",
+                       slice, offset));
         if (content !== staged)
           fail($sformatf("dr6: WRITE_ENTRY to slice %0d answered OKAY, lane %0d reads %h, expected %h", slice, lane,
                          content, staged));
       end else begin
-        answered_error++;
-        if (content === staged) error_written++;
-        else if (content !== kept[slice])
+        if (content === staged) begin
+          error_written++;
+          note($sformatf("dr6: slice %0d, core reset at handshake + %0d: SLVERR, entry holds the new value",
+                         slice, offset));
+        end else if (content === kept[slice]) begin
+          error_kept++;
+          note($sformatf("dr6: slice %0d, core reset at handshake + %0d: SLVERR, entry keeps its old value",
+                         slice, offset));
+        end else begin
           fail($sformatf("dr6: WRITE_ENTRY to slice %0d answered SLVERR, lane %0d reads %h, neither old %h nor new %h",
                          slice, lane, content, kept[slice], staged));
+        end
       end
 
       // the other lane copies agree
@@ -3130,15 +3139,57 @@ module pme_tb;
       table_shadow[slice][8'h5D] = content;
     end
 
+    // Assert the core reset at the handshake's own edge, which the AXI side does not yet see. The
+    // request is raised at that edge and the core is already in reset at the next one, so the
+    // write never reaches the macros and the entry must keep its old value.
+    for (int slice = 5; slice < 7; slice++) begin
+      int waited;
+      int last_edge;
+      for (int w = 0; w < 8; w++) staged[32 * w +: 32] = rand32(0);
+      staged[15:0] = '1;
+      stage(staged);
+      last_edge = write_accept_edge;
+      waited = 0;
+      fork
+        axi_write_full(REG_COMMAND, command_word(OP_WRITE_ENTRY, slice, 8'h5D), 4'hF, 0, result);
+        begin
+          wait_phase(1'b1);
+          while (!(axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1) && waited < 100) begin
+            wait_phase(1'b1);
+            waited++;
+          end
+          rst_core_n = 1'b0;
+          wait_cycles(4);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_cycles(3);
+      if (waited >= 100) fail("dr6: WRITE_ENTRY readys never rose together");
+      if (result.aborted || write_accept_edge == last_edge) begin
+        fail("dr6: WRITE_ENTRY with the reset at its handshake was not taken");
+      end else if (result.reset_edge || reset_seen_first_edge != write_accept_edge + 1) begin
+        fail($sformatf("dr6: WRITE_ENTRY taken at clk_axi edge %0d, the AXI side saw the reset from %0d, expected %0d",
+                       write_accept_edge, reset_seen_first_edge, write_accept_edge + 1));
+      end else if (result.resp !== SLVERR) begin
+        fail($sformatf("dr6: WRITE_ENTRY with the reset at its handshake answered %b", result.resp));
+      end else begin
+        error_kept++;
+        note($sformatf("dr6: slice %0d, core reset sampled at the handshake's edge: SLVERR, entry keeps its old value",
+                       slice));
+      end
+      expect_entry(slice, 8'h5D, (slice + 2) % 8, kept[slice]);
+    end
+
     // Only the addressed slice may have changed
     for (int s = 0; s < 8; s++) begin
       read_select(TARGET_TABLE, (s + 5) % 8, s, 8'h5D, content);
       if (content !== kept[s])
         fail($sformatf("dr6: entry 5D of slice %0d reads %h after the sweep, expected %h", s, content, kept[s]));
     end
-    note($sformatf("dr6: entry writes against a core reset: %0d OKAY, %0d SLVERR of which %0d had written the entry",
-                   answered_okay, answered_error, error_written));
-    if (answered_okay == 0 || answered_error == 0) fail("dr6: the sweep of entry writes missed OKAY or SLVERR");
+    note($sformatf("dr6: entry writes against a core reset: %0d OKAY, %0d SLVERR with the new value, %0d with the old",
+                   answered_okay, error_written, error_kept));
+    if (answered_okay == 0 || error_written == 0 || error_kept == 0)
+      fail("dr6: the entry writes missed OKAY or one of the two SLVERR outcomes");
 
     // Write the entry again before scanning, with the marker pattern's bit cleared
     note("dr6: entry 5D of slice 3 written again, read back in every lane and found by the scan");
