@@ -43,6 +43,9 @@ include tools/xprop.mk
 # Own checks: scan shift, threshold share, flat timing
 include tools/checks.mk
 
+# Property proofs of mutants
+include tests/proofs/proofs.mk
+
 # Kit update for the ECO, and its trial on the signed-off layouts
 include eco/eco.mk
 include tools/eco_trial.mk

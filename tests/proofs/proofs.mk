@@ -1,0 +1,21 @@
+# Property proofs
+
+.PHONY: proof-merge-lane proof-merge-lane-selftest
+
+PROOF_DIR := build/verif
+
+# Mutant 108 of the top, proved to change no output of the merge
+proof-merge-lane:
+	tests/proofs/merge_lane.sh tests/proofs/merge_lane_108.patch $(PROOF_DIR)/proof-merge-lane
+
+# The head's lane written on every cycle without a pop, which moves a record's offset
+# Only a difference found from reset passes. A proof, a time-out or a crash fails.
+proof-merge-lane-selftest:
+	status=0; \
+	tests/proofs/merge_lane.sh tests/cases/merge_lane_head.patch $(PROOF_DIR)/proof-merge-lane-head || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "proof-merge-lane-selftest: passed, the proof found a difference on the seeded mutant"; \
+	else \
+	  echo "proof-merge-lane-selftest: FAILED, the proof ended with status $$status on the seeded mutant"; \
+	  exit 1; \
+	fi
