@@ -84,6 +84,13 @@ picture-slice: place-slice
 	doc/images/pme_slice_placed.png,\
 	mkdir -p doc/images && flow/slice/picture.sh $(SLICE_PNR)/place.def doc/images/pme_slice_placed.png)
 
+# Picture of the routed slice
+.PHONY: picture-routed-slice
+picture-routed-slice: final-slice
+	$(call stage,$(SLICE_PNR)/picture_routed.stamp,$(SLICE_FINAL)/pme_slice.def flow/slice/picture.tcl flow/slice/picture.sh,,\
+	doc/images/pme_slice_routed.png,\
+	mkdir -p doc/images && flow/slice/picture.sh $(SLICE_FINAL)/pme_slice.def doc/images/pme_slice_routed.png)
+
 # Global route trial of the placed slice and its congestion map
 SLICE_GROUTE_TRIAL_INPUTS = $(SLICE_PNR)/place.odb sdc/pme_slice.func.sdc $(SLICE_FLOW_COMMON) \
 	flow/slice/groute.tcl flow/slice/timing_report.tcl flow/slice/congestion_map.py
