@@ -153,7 +153,7 @@ Continuous integration
 
 The test command is ``make ci``, which runs ``tests/ci.sh`` from the root
 of the repository. On a clean checkout ``.ci/run`` first installs what the
-machine image lacks and then calls it. The script runs ten steps. After the
+machine image lacks and then calls it. The script runs eleven steps. After the
 tool check they go in three lanes side by side. Within a lane each step
 starts when the one before it has ended, and the four steps that read the
 placed slice start together. Each step writes its log to
@@ -209,9 +209,17 @@ stays near the machine's 15 cores.
      - 4
      - 5
      - 3
+   * - ``proofs``
+     - Proof of the top's surviving mutant, and the self-tests of the proof
+       and the kit update
+     - ``xprop``
+     - 1
+     - not run
+     - not run
+     - not run
    * - ``early-top``
      - Synthesis of the top, then its early sign-off
-     - ``xprop``
+     - ``proofs``
      - 4, then 3
      - 86
      - 203
@@ -270,4 +278,6 @@ average. Trial 3 met less outside work than the other two, so it doesn't
 show how much of its gain came from the 12 cores and the lower priority.
 Several side steps took longer in trials 2 and 3 than in trial 1, because
 they ran beside the function checks, but none of them was on the critical
-path, which is the mutant build and runs in the function checks.
+path, which is the mutant build and runs in the function checks. The
+``proofs`` step came after these trials, and its time is that of the
+trial at the last commit of the README's table.
