@@ -279,5 +279,7 @@ show how much of its gain came from the 12 cores and the lower priority.
 Several side steps took longer in trials 2 and 3 than in trial 1, because
 they ran beside the function checks, but none of them was on the critical
 path, which is the mutant build and runs in the function checks. The
-``proofs`` step came after these trials, and its time is that of the
-trial at the last commit of the README's table.
+``proofs`` step came after these trials. A fourth trial, of commit 8274d01
+with all eleven steps and the defaults, passed every step in 1,429 s
+(23:49), with the proofs step at 76 s and the function checks at 1,429 s,
+while a layout run of the top shared the machine.

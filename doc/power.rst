@@ -96,5 +96,6 @@ The routed top of run record pnr-top-08 dropped 1.64% on VDD and 1.71% on
 VSS in a partial sign-off run (``--only ir``), against 3.66% and 4.19% on
 the earlier grid (runs/signoff-pme_top-03). The top of pnr-top-09, on the
 same grid, dropped 1.64% and 1.71% in its whole run (runs/signoff-pme_top-05).
-The slice's own drop is 0.62% (runs/signoff-pme_slice-05), so the two
+The slice's own drop is 0.62% (runs/signoff-pme_slice-05, and again in
+runs/signoff-pme_slice-06 on pnr-slice-08), so the two
 levels together stay within the 3% of each rail.
