@@ -147,3 +147,31 @@ flat_shift_slow_setup_wns_ps,8787.1,0,pme_top,2026-12-21T02:07Z,"build/pme_top/f
 flat_shift_slow_setup_tns_ps,0.0,0,pme_top,2026-12-21T02:07Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
 flat_shift_slow_hold_wns_ps,12.6,0,pme_top,2026-12-21T02:07Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
 flat_shift_slow_hold_tns_ps,0.0,0,pme_top,2026-12-21T02:07Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+scan_chains_failed,0,0,pme_slice,2026-12-21T10:17Z,build/pme_slice/final/pme_slice.v
+scan_flops_shifted,4364,4364,pme_slice,2026-12-21T10:17Z,build/pme_slice/final/pme_slice.v
+scan_chains_failed,0,0,pme_top,2026-12-21T10:17Z,build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v
+scan_flops_shifted,38265,38265,pme_top,2026-12-21T10:17Z,build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v
+vt_slvt_pct,17.2,32,pme_slice,2026-12-21T10:17Z,build/pme_slice/final/pme_slice.v
+vt_banned_cells,0,0,pme_slice,2026-12-21T10:17Z,build/pme_slice/final/pme_slice.v
+vt_slvt_pct,18.4,32,pme_top,2026-12-21T10:17Z,build/pme_top/final/pme_top.v
+vt_banned_cells,0,0,pme_top,2026-12-21T10:17Z,build/pme_top/final/pme_top.v
+flat_func_fast_unannotated_drivers,0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_wns_ps,275.1,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_tns_ps,0.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_wns_ps,7.6,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_tns_ps,0.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_unannotated_drivers,0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_wns_ps,25.8,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_tns_ps,0.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_wns_ps,7.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_tns_ps,0.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_unannotated_drivers,0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_wns_ps,9062.4,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_tns_ps,0.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_wns_ps,7.6,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_tns_ps,0.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_unannotated_drivers,0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_wns_ps,8813.1,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_tns_ps,0.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_wns_ps,7.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_tns_ps,0.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"

@@ -51,3 +51,5 @@ pnr-top-08,2026-12-20T21:01Z,pme_top,final,2.7,0,16.2,,,4059.6,26837,101f8ab,run
 pnr-slice-07,2026-12-21T00:35Z,pme_slice,final,3.3,0,5.6,,,5207.7,41440,f416b17,runs/pnr-slice-07.rst
 pnr-top-09,2026-12-21T01:27Z,pme_top,final,-5.0,-24.4,11.1,,,4077.8,27007,b4d934a,runs/pnr-top-09.rst
 pnr-top-09,2026-12-21T01:49Z,pme_top,final,8.2,0,11.1,,,4077.8,27007,8b40607,runs/pnr-top-09.rst
+pnr-slice-08,2026-12-21T08:56Z,pme_slice,final,14.9,0,7.6,,,5147.4,41015,346dd2f,runs/pnr-slice-08.rst
+pnr-top-10,2026-12-21T10:01Z,pme_top,final,14.9,0,15.4,,,3759.4,25636,346dd2f,runs/pnr-top-10.rst
