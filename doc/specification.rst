@@ -601,7 +601,9 @@ design needs:
   path through the slices' 806 functional input buffers keeps at least
   +39.2 ps at FF and SS with all of them out (the same estimate, worst of
   the eight slices), so the 384 that the slice's own timing needs, 3,072 in
-  the engine, serve the constraint alone.
+  the engine, serve the constraint alone. The constraints now take the
+  earliest functional input at 40 ps (the Tiznit-PME constraints, section
+  Slice ports), and the slice of pnr-slice-08 was laid out with that.
 
 Needed by the design, and worth noting:
 
