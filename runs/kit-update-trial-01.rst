@@ -20,10 +20,10 @@ there was nothing to raise there and the derived copy is unchanged.
 
 ``make -j 2 kit-update-trial TRIAL_SNAP=FOLDER`` then takes each level's
 routed database from a copy of the build folder of commit bdeb201 (the
-variable names the copy; by default the trial reads build/), swaps every banned cell for its
-nearest allowed twin, extracts it and times it at SS and FF in both modes,
-the slice alone and flat across the top with its eight slices. Four
-variants run through the same scripts:
+variable names the copy; by default the trial reads build/), swaps every
+banned cell for its nearest allowed twin, extracts it and times it at SS
+and FF in both modes, the slice alone and flat across the top with its
+eight slices. Four variants run through the same scripts:
 
 .. list-table::
    :header-rows: 1
