@@ -282,4 +282,5 @@ path, which is the mutant build and runs in the function checks. The
 ``proofs`` step came after these trials. A fourth trial, of commit 8274d01
 with all eleven steps and the defaults, passed every step in 1,429 s
 (23:49), with the proofs step at 76 s and the function checks at 1,429 s,
-while a layout run of the top shared the machine.
+while a layout run of the top shared the machine. A fifth, of commit
+6eac639 on an otherwise idle machine, passed in 1,172 s (19:32).
