@@ -66,3 +66,10 @@ nothing from that pin; the rebuild runs only at the floorplan.
 
 Not run on this layout: the top's whole sign-off. Sign-off's slack and
 electrical checks alone are in runs/signoff-pme_top-06-partial.rst.
+
+A trial of a fix at the final stage, the drivers of every net whose loads
+read over 280 ps there taking the strongest buffer or inverter (27 drivers
+upsized, 61 nets routed again), left the router with 68 violations and the
+extraction with 55 shorts between nets, and the stage stopped. It was taken
+back, and the final stage run again gave this layout unchanged (its DEF and
+GDS equal to those above).
