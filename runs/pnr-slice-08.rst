@@ -159,7 +159,10 @@ The slice holds no SLVT flop, latch or clock gate (vt-share: 0 cells that
 the kit update bans, 258 on pnr-slice-07) and no output that drives
 nothing (noted as 9 on pnr-slice-07). The placed netlist is equivalent to
 the RTL (``make equivalence-slice-placed``), the floorplan check passes,
-and every chain shifts (``make scan-shift-slice``).
+and every chain shifts (``make scan-shift-slice``). The cell census
+(``flow/checks/cell_census.tcl`` on the final database) counts 2,363 hold
+buffers, against 3,010 on pnr-slice-07, 16 macro clock buffers and the two
+gates of the rebuilt adder.
 
 What is left
 ------------

@@ -37,6 +37,9 @@ set inserted_classes {
   {^clkbuf_}                      clock_tree
   {^clkload\d+$}                  clock_tree
   {^late_clock\d*$}               clock_late
+  {^gated_clock\d*$}              clock_balance
+  {^macro_clock_buffer_\d+$}      clock_macro
+  {^_\d+__(half|sum)$}            adder_rebuilt
   {_balance\d*$}                  clock_balance
   {^(rebuffer|split)\d+$}         repair_timing
   {^remap\d+$}                    repair_remap
@@ -116,7 +119,7 @@ set classes {
   synthesized synthesized_resized synthesized_scan_swap macro
   tap tap_row_end scan_buffer scan_feed hold
   repair_timing repair_remap repair_slew port_buffer crossing broadcast
-  clock_tree clock_late clock_balance
+  clock_tree clock_late clock_balance clock_macro adder_rebuilt
   fill_filler fill_decap decap_northeast unknown
 }
 set report [open $report_file w]
