@@ -55,9 +55,9 @@ flat-timing CHECK_STAGE=final``, runs/own_checks.csv, run
 shift mode met by 8.8 ns. Every chain of the top shifts its pattern
 (``make scan-shift-top``), and the netlist holds no cell that the kit
 update bans (vt-share: SLVT 18.4%, 0 banned). The cell census counts
-4,083 hold buffers at the top, against 4,821 on pnr-top-09, and the 24
-gates of the 12 adders rebuilt at the floorplan (14 were reported there;
-two of the four that fed each other went with the repairs).
+4,083 hold buffers at the top, against 4,821 on pnr-top-09. Of the 28
+gates that the floorplan made from 14 adders, 24 still stand under their
+names; the other four do not.
 
 The final stage's own electrical report lists 7 pins over the slew limit
 of 320 ps at SS, up to 366.9 ps on ``u_registers.rdata_capture[131]/D``,
