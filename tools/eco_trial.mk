@@ -43,7 +43,7 @@ define trial_timing
 trial-timing-$(1)-$(2)-$(3)-$(4): trial-extract-pme_slice-$(2) $(if $(filter flat,$(1)),trial-extract-pme_top-$(2))
 	$$(call stage,$(TRIAL)/$(2)/timing_$(1)_$(3)_$(4).stamp,$(TRIAL)/$(2)/pme_slice.v $(TRIAL)/$(2)/pme_slice.spef \
 	  $(if $(filter flat,$(1)),$(TRIAL)/$(2)/pme_top.v $(TRIAL)/$(2)/pme_top.spef $(TRIAL_SDC_DIR)/pme_top.$(3).sdc,$(TRIAL_SDC_DIR)/pme_slice.$(3).sdc) \
-	  eco/trial/timing.tcl flow/common/kit.tcl $(call trial_banned,$(2)),$(PNR_VERSION),$(TRIAL_LOGS)/timing_$(1)_$(2)_$(3)_$(4).log,\
+	  eco/trial/timing.tcl flow/checks/annotation.tcl flow/common/kit.tcl $(call trial_banned,$(2)),$(PNR_VERSION),$(TRIAL_LOGS)/timing_$(1)_$(2)_$(3)_$(4).log,\
 	  $$(call trial_laypnr,eco/trial/timing.tcl,$(TRIAL_LOGS)/timing_$(1)_$(2)_$(3)_$(4).log,\
 	    TRIAL_LEVEL=$(1) TRIAL_VARIANT=$(2) TRIAL_MODE=$(3) TRIAL_CORNER=$(4) TRIAL_KIT=$(call trial_cell_kit,$(2)) \
 	    TRIAL_SLICE_NETLIST=$(TRIAL)/$(2)/pme_slice.v TRIAL_SLICE_SPEF=$(TRIAL)/$(2)/pme_slice.spef \
