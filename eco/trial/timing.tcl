@@ -2,6 +2,7 @@
 
 set flow_root [file normalize [file dirname [info script]]/../..]
 source $flow_root/flow/common/kit.tcl
+source $flow_root/flow/checks/annotation.tcl
 set_thread_count 4
 set level $::env(TRIAL_LEVEL)
 set variant $::env(TRIAL_VARIANT)
@@ -59,37 +60,7 @@ if {$level eq "slice"} {
 }
 
 # Count drivers left without parasitics, open outputs aside
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
-  fail "no count of unannotated drivers in: $annotation"
-}
-set unannotated 0
-set listing 0
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {[regexp {^Found \d+ unannotated drivers} $name]} {
-    set listing 1
-    continue
-  }
-  if {[regexp {^Found \d+ partially unannotated drivers} $name]} {
-    set listing 0
-    continue
-  }
-  if {!$listing || $name eq ""} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
-    fail "unannotated driver '$name' is neither pin nor port"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    incr unannotated
-  }
-}
+lassign [unannotated_drivers 1] unannotated open_outputs listed
 puts "trial: $unannotated drivers with loads and no parasitics, $listed listed"
 if {$unannotated > 0} {
   fail "$unannotated drivers without parasitics, so a SPEF does not match its netlist"

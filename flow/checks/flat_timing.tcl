@@ -1,6 +1,7 @@
 # Flat timing of the top and its slices
 
 source [file dirname [file dirname [file dirname [file normalize [info script]]]]]/flow/common/kit.tcl
+source [file dirname [file normalize [info script]]]/annotation.tcl
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -60,42 +61,9 @@ foreach file $missing {
 if {[llength $missing] && !$development} {
   fail "ran without SPEF for $mode $corner"
 }
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
-  fail "no count of unannotated drivers in: $annotation"
-}
 
 # Count only drivers whose net has a load; an output left open has no wire to extract
-set unannotated 0
-set open_outputs 0
-set listing 0
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {[regexp {^Found \d+ unannotated drivers} $name]} {
-    set listing 1
-    continue
-  }
-  if {[regexp {^Found \d+ partially unannotated drivers\.$} $name]} {
-    set listing 0
-    continue
-  }
-  if {!$listing || $name eq ""} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    fail "unannotated driver '$name' is not a pin"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
-    incr open_outputs
-  } else {
-    incr unannotated
-  }
-}
-if {$unannotated + $open_outputs != $listed} {
-  fail "counted [expr {$unannotated + $open_outputs}] unannotated drivers of $listed listed"
-}
+lassign [unannotated_drivers 0] unannotated open_outputs listed
 puts "flat: $open_outputs outputs drive no load"
 puts "flat: $unannotated drivers without parasitics"
 puts "figure: flat_${mode}_${corner}_unannotated_drivers $unannotated 0 pme_top"
