@@ -126,7 +126,7 @@ Result
    * - Routed repair
      - +1.9
      - +7.5
-     - router's repair_routed_timing, 2 rounds kept, +11.1 ps on its own
+     - the router's own routed repair, 2 rounds kept, +11.1 ps on its own
        extraction
    * - Final, after the swaps and fill
      - +14.9

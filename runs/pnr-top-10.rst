@@ -40,7 +40,7 @@ them in detailed routing.
      - +14.7
      - +15.4
      - not counted
-     - router's repair_routed_timing, 2 rounds; it ran out of its 900 s
+     - the router's own routed repair, 2 rounds; it ran out of its 900 s
        routing time with 100 pins at or over their limits
    * - Final, after fill, extracted
      - +14.9
