@@ -230,7 +230,7 @@ TOP_PNR_CORNERS := slow fast
 TOP_PNR_SLICE_LIBS = $(foreach corner,$(TOP_PNR_CORNERS),$(subst _slow.lib,_$(corner).lib,$(TOP_PNR_SLICE_LIB)))
 TOP_CTS_INPUTS = $(TOP_PNR_DIR)/place.odb $(TOP_PNR_SLICE_LIBS) $(TOP_PNR_SDC) $(TOP_PNR_HOOKS) \
 	flow/top/setup.tcl flow/top/cts.tcl flow/top/scan.tcl flow/top/clock_balance.tcl \
-	flow/top/clock_report.tcl flow/top/stage_report.tcl
+	flow/top/clock_report.tcl flow/top/stage_report.tcl flow/common/adders.tcl
 TOP_CTS_OUTPUTS = $(TOP_PNR_DIR)/cts.odb $(TOP_PNR_DIR)/cts.def $(TOP_PNR_DIR)/reports/cts_summary.rpt \
 	$(TOP_PNR_DIR)/reports/cts_clocks.rpt
 

@@ -12,12 +12,15 @@ proc hook_top_before_repair {} {
 }
 
 # Repair timing on extracted wires after detailed routing, routing and extracting each round
-# The hold margin covers the router's extraction, which read hold from clk_axi into clk_core
-# 12 ps better than sign-off's did (+5.5 against -6.5 ps, runs/pnr-top-08).
+# Sign-off reads hold from clk_axi into clk_core about 9 ps worse than the router's extraction
+# (+6.9 against +15.4 ps, runs/pnr-top-10), and the layout's constraints now carry 5 ps more hold
+# uncertainty on that crossing, so 14 ps is aimed for. The aim of 20 ps in pnr-top-10 asked a
+# third round for 1,006 hold buffers, whose routing the time limit then stopped before it mended
+# the pins over the slew limit. The routing time of all rounds together is 30 minutes.
 proc hook_top_routed_repair {rules} {
   set start [clock milliseconds]
   tool_hook before_repair
-  repair_routed_timing -rounds 2 -more_rounds -setup_margin $::top_setup_margin -hold_margin 20 -extract_args [list -ext_model_file $rules] \
-    -route_args {-droute_time_limit 900}
+  repair_routed_timing -rounds 2 -more_rounds -setup_margin $::top_setup_margin -hold_margin 14 -extract_args [list -ext_model_file $rules] \
+    -route_args {-droute_time_limit 1800}
   puts [format "time: %-22s %6.1f s" "routed repair" [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
