@@ -167,21 +167,22 @@ the slice from every scan input.
        (``scan_in[4]`` to ``beat_q[80]``, +0.27 ps in signoff-pme_slice-05),
        and the swaps to SLVT that it had asked for are no longer made.
    * - ``func``, top
-     - no setup check from ``scan_in[0]`` to ``scan_in[63]``
+     - no setup check from any ``scan_in``
      - With ``scan_en`` at 0 every scan flop takes its functional input, so no
        scan input reaches a register's output in this mode. The equivalence
        check of each level (sign-off's equiv, which holds ``scan_en`` at 0)
        proves it: the netlist matches an RTL in which the slices never read
-       ``scan_in`` and the top only wires it to them. The scan inputs' setup is
-       timed in the shift mode, and their hold in both modes. The crossing
-       check takes them as asynchronous in this mode, and the top's sign-off
-       configuration lists them as static there. The top's own eight scan
-       inputs keep their setup check, since ``scan_in[71]`` enters the
-       ``clk_axi`` chain and that crossing needs its bound. The inputs to the
-       east slices had missed the setup check at the slice's pins on the
-       router's timing views, which asked for the data about 100 ps earlier
-       than the slice's own clock tree and path do (run records pnr-top-06
-       and pnr-top-07).
+       ``scan_in`` and the top only wires it to them and to its own chains,
+       which layout adds. The scan inputs' setup is timed in the shift mode,
+       and their hold in both modes. The crossing check takes them as
+       asynchronous in this mode, and the top's sign-off configuration lists
+       them as static there. The inputs to the east slices had missed the
+       setup check at the slice's pins on the router's timing views, which
+       asked for the data about 100 ps earlier than the slice's own clock tree
+       and path do (run records pnr-top-06 and pnr-top-07). The top's own
+       chains kept their check until pnr-top-11, and ``scan_in[71]``, which
+       enters the ``clk_axi`` chain, was then the top's worst setup path at
+       sign-off (+10.5 ps in signoff-pme_top-06-partial).
 
 The sign-off compares the scan flops, which are added during layout, in the
 functional mode with ``scan_en`` held at 0.

@@ -72,7 +72,6 @@ reason = "an offset saturates only 16 MiB into a packet, over two million beats,
 [[crossing]]
 scheme = "static"
 from = ["scan_in"]
-to = ["u_slice*.scan_in"]
 reason = "no scan input is read while scan_en is 0, which the functional mode holds (the Tiznit-PME constraints, section Exceptions, with the equivalence checks as its proof); the shift mode times every scan input against the tester clock"
 
 [[rebuilt]]

@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/clock_balance.tcl
+source [file dirname [file dirname [info script]]]/common/adders.tcl
 
 proc step_time {name start} {
     puts [format "time: %-22s %6.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
@@ -36,6 +37,7 @@ balance_domains
 # Take the port budgets from the trees
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+top_crossing_margin
 estimate_parasitics -placement
 puts [format "tree: setup %.1f ps, hold %.1f ps before repair" [worst_slack -max] [worst_slack -min]]
 
@@ -49,6 +51,24 @@ set held_nets [get_nets -of_objects [get_pins -of_objects [get_cells {*_feed* br
 unset_dont_touch $held_nets
 repair_timing -hold -hold_margin 10
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {*_feed* broadcast_*}]]]
+
+# Rebuild the adders whose carry the repairs left unread, where the old cells stood
+set adder_places [dict create]
+foreach inst [$block getInsts] {
+    if {[string match FAx1_* [[$inst getMaster] getName]]} {
+        dict set adder_places [$inst getName] [$inst getLocation]
+    }
+}
+replace_sum_only_adders
+dict for {name place} $adder_places {
+    foreach suffix {_half _sum} {
+        set gate [$block findInst $name$suffix]
+        if {$gate ne "NULL"} {
+            $gate setLocation {*}$place
+            $gate setPlacementStatus PLACED
+        }
+    }
+}
 detailed_placement
 check_placement
 step_time "repair timing" $start

@@ -10,6 +10,7 @@ source [file dirname [file dirname [info script]]]/common/net_pins.tcl
 read_db $out_dir/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+top_crossing_margin
 top_wire_rc
 set block [ord::get_db_block]
 
@@ -155,7 +156,8 @@ write_db $out_dir/final/pme_top.odb
 write_def $out_dir/final/pme_top.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out_dir/final/pme_top.v
 
-# Extract and time at both corners
+# Extract and time at both corners, with the constraints' own uncertainty
+top_crossing_margin 0 0
 kit_via_resistance $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final/pme_top.spef

@@ -12,6 +12,7 @@ proc step_time {name start} {
 read_db $out_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+top_crossing_margin
 top_wire_rc
 top_dont_use
 set block [ord::get_db_block]

@@ -49,6 +49,27 @@ proc top_dont_use {} {
 # skew, so the first closure keeps at least 20 ps at SS, with a few more for the router.
 set top_setup_margin 25
 
+# Time the crossings between the clocks with more uncertainty
+# Sign-off's extraction reads the long clk_core branches up to 15 ps later than the router's, and
+# clk_axi's balance chain alike in both: reset_core_q to u_axi_slave.axi_rdata[5] read +27.9 ps in
+# the flow and +14.0 ps at sign-off on pnr-top-10, its launch clock 15.1 ps later there, and hold
+# from clk_axi into clk_core read +15.4 ps in the flow and +6.9 ps at sign-off. The layout's
+# repairs take 15 ps more setup uncertainty from clk_core to clk_axi and 5 ps more hold
+# uncertainty from clk_axi to clk_core, on top of the constraints' own figures, and its reports
+# none.
+proc top_crossing_margin {{setup_extra 15.0} {hold_extra 5.0}} {
+    set file [open $::env(TOP_SDC)]
+    set text [read $file]
+    close $file
+    foreach {check from to extra} [list setup clk_core clk_axi $setup_extra hold clk_axi clk_core $hold_extra] {
+        set pattern "set_clock_uncertainty -$check (\[0-9.\]+) -from \\\[get_clocks $from\\\] -to \\\[get_clocks $to\\\]"
+        if {![regexp $pattern $text -> uncertainty]} {
+            error "the constraints give no $check uncertainty from $from to $to"
+        }
+        set_clock_uncertainty -$check [expr {$uncertainty + $extra}] -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
+
 # Set wire values
 proc top_wire_rc {} {
     source $::platform/setRC.tcl
