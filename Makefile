@@ -49,6 +49,7 @@ include tests/proofs/proofs.mk
 # Kit update for the ECO, and its trial on the signed-off layouts
 include eco/eco.mk
 include tools/eco_trial.mk
+include tools/eco.mk
 
 # Continuous integration, the project's test command
 .PHONY: ci

@@ -1,0 +1,108 @@
+# Top kit-update ECO
+
+source [file dirname [file dirname [file normalize [info script]]]]/flow/top/setup.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/flow/top/clock_report.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/flow/common/via_resistance.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/flow/common/vt_recover.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/flow/common/vt_margin.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/flow/common/net_pins.tcl
+source [file dirname [file normalize [info script]]]/common.tcl
+set top_dir [file dirname [file dirname [file normalize [info script]]]]/flow/top
+set final_dir $out_dir/final
+file mkdir $final_dir
+set stage_start [clock seconds]
+
+# Setup slack that the ECO's repairs aim to keep
+# Sign-off read the top up to 14 ps worse than the router's final timing on clk_core to clk_axi
+# crossings, which the layout's extra uncertainty covers, so 10 ps is kept beyond that.
+set top_setup_margin 10
+
+# Load the frozen top on the updated kit, with the ECO'd slice's views
+# PLATFORM_DIR names the derived kit, whose Liberty lacks the banned cells and whose wire values
+# and extraction rules carry the raised capacitance.
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+top_crossing_margin
+top_wire_rc
+top_dont_use
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set start_cells [eco_cell_masters]
+
+# Replace every banned cell by its nearest allowed twin
+set swaps [eco_replace_banned $platform/banned_cells.txt]
+eco_route_moved $swaps $out_dir/reports/eco_swap_drc.rpt {-bottom_routing_layer M2 -top_routing_layer M7}
+
+# Time the frozen layout on the updated kit
+kit_via_resistance $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/eco_before.spef
+foreach corner $top_corners {
+    read_spef -corner $corner $out_dir/eco_before.spef
+}
+eco_report before
+
+# Repair on the extracted wires, routing the touched nets each round
+# Plain fillers come out so that new and larger cells find room; the decoupling cells of the
+# northeast cell stay where they are, so that no logic moves into it. The feedthroughs and
+# broadcast trees are opened as in the routing stage.
+set fillers 0
+set decaps {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match FILLER* $name]} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    } elseif {[string match DECAP* $name]} {
+        $inst setPlacementStatus FIRM
+        lappend decaps $inst
+    }
+}
+puts "eco: $fillers fillers taken out, [llength $decaps] decoupling cells held"
+set held_nets [get_nets -of_objects [get_pins -of_objects [get_cells {*_feed* broadcast_*}]]]
+unset_dont_touch $held_nets
+if {[info commands hook_top_routed_repair] eq ""} {
+    error "eco: the routed repair step is missing from the hook file, so the ECO cannot repair"
+}
+tool_hook routed_repair $platform/rcx_patterns.rules
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {*_feed* broadcast_*}]]]
+foreach inst $decaps {
+    $inst setPlacementStatus PLACED
+}
+
+# Speed the LVT data cells of paths under the margin
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/eco_repaired.spef
+foreach corner $top_corners {
+    read_spef -corner $corner $out_dir/eco_repaired.spef
+}
+eco_report repaired
+vt_speedup_margin $top_setup_margin 5.0
+
+# Fill, and check that no banned cell is left
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+eco_check_banned $platform/banned_cells.txt
+
+# Write the layout
+write_db $final_dir/pme_top.odb
+write_def $final_dir/pme_top.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $final_dir/pme_top.v
+
+# Time on the extracted wires, with the constraints' own uncertainty, and report the changes
+top_crossing_margin 0 0
+kit_via_resistance $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final_dir/pme_top.spef
+foreach corner $top_corners {
+    read_spef -corner $corner $final_dir/pme_top.spef
+}
+eco_report after
+eco_changes $start_cells
+set stage eco
+clock_report $stage $top_corners
+source $top_dir/stage_report.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_electrical.rpt
+puts "eco: [expr {[clock seconds] - $stage_start}] s, written $final_dir/pme_top.def"
