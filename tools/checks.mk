@@ -4,7 +4,7 @@
 	scan-shift-selftest vt-share-slice vt-share-top vt-share-selftest flat-parasitics flat-timing \
 	flat-timing-selftest
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECK_LOGS := $(CHECKS_DIR)/logs
 CHECK_THREADS ?= 4
 
@@ -79,9 +79,10 @@ scan-shift-selftest:
 	fi
 
 # ==== SLVT share and banned cells ====
-# VT_ECO=1 also fails on the cells that the kit update bans.
+# VT_ECO=1 also fails on the cells that the kit update bans, read from VT_BANNED where it is set.
 VT_ECO ?= 0
-vt_flags = $(if $(filter 1,$(VT_ECO)),--eco)
+VT_BANNED ?=
+vt_flags = $(if $(filter 1,$(VT_ECO)),--eco) $(if $(VT_BANNED),--banned $(VT_BANNED))
 
 vt-share-slice:
 	@mkdir -p $(CHECK_LOGS)
@@ -94,7 +95,7 @@ vt-share-top:
 # Ten cells with four SLVT and two banned ones must fail on both counts
 VT_SELFTEST_LOG := $(CHECK_LOGS)/vt_selftest.log
 
-vt-share-selftest:
+vt-share-selftest: kit-update
 	@mkdir -p $(CHECK_LOGS); status=0; \
 	python3 flow/checks/vt_share.py --level selftest --eco tests/cases/vt_share_bad.v > $(VT_SELFTEST_LOG) 2>&1 || status=$$?; \
 	cat $(VT_SELFTEST_LOG); \
@@ -103,6 +104,15 @@ vt-share-selftest:
 	  echo "$@: passed, the share and the banned cells were caught"; \
 	else \
 	  echo "$@: FAILED with status $$status, see $(VT_SELFTEST_LOG)"; exit 1; \
+	fi; \
+	status=0; python3 flow/checks/vt_share.py --level selftest --eco --banned $(KIT_UPDATE)/banned_cells.txt \
+	  tests/cases/vt_share_bad.v > $(VT_SELFTEST_LOG).banned 2>&1 || status=$$?; \
+	cat $(VT_SELFTEST_LOG).banned; \
+	if [ $$status -eq 1 ] && grep -q 'vt: 54 banned cells from $(KIT_UPDATE)/banned_cells.txt' $(VT_SELFTEST_LOG).banned \
+	   && grep -q 'vt: FAIL 2 banned cells' $(VT_SELFTEST_LOG).banned; then \
+	  echo "$@: passed, the kit update's banned cells were caught"; \
+	else \
+	  echo "$@: FAILED with status $$status on the kit update's list, see $(VT_SELFTEST_LOG).banned"; exit 1; \
 	fi
 
 # ==== Flat timing of the top with its eight slices ====

@@ -83,3 +83,12 @@ eco-gds-top: eco-top eco-gds-slice
 
 # Both levels to GDS
 eco: eco-gds-slice eco-views-slice eco-gds-top
+
+# Own checks on the ECO'd layouts: scan shift, SLVT share with the kit update's banned cells, and
+# flat timing on the derived kit
+.PHONY: own-checks-eco
+own-checks-eco: eco-kit-home
+	FLOW_HOME=$(abspath $(ECO_KIT_HOME)) $(MAKE) own-checks CHECK_STAGE=final CHECKS_DIR=$(ECO)/checks VT_ECO=1 \
+	  VT_BANNED=$(KIT_UPDATE)/banned_cells.txt \
+	  CHECK_SLICE_NETLIST=$(ECO_SLICE)/final/pme_slice.v CHECK_TOP_NETLIST=$(ECO_TOP)/final/pme_top.v \
+	  CHECK_SLICE_SPEF=$(ECO_SLICE)/final/pme_slice.spef CHECK_TOP_SPEF=$(ECO_TOP)/final/pme_top.spef
