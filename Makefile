@@ -51,6 +51,11 @@ include eco/eco.mk
 include tools/eco_trial.mk
 include tools/eco.mk
 
+# Every level and both ECOs to GDS, every sign-off configuration and the own checks
+.PHONY: signoff
+signoff:
+	tests/signoff_all.sh
+
 # Continuous integration, the project's test command
 .PHONY: ci
 ci:

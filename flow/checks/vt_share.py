@@ -63,10 +63,25 @@ def banned_cells():
     return banned
 
 
+# Banned cells as a list gives them, one a line
+def banned_from_list(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"vt: FAIL no list of banned cells at {path}")
+    with open(path) as listing:
+        names = {line.strip() for line in listing if line.strip() and not line.startswith("#")}
+    for name in sorted(names):
+        if not CELL.match(name):
+            raise SystemExit(f"vt: FAIL {path} holds a line that names no cell: {name[:60]}")
+    if not names:
+        raise SystemExit(f"vt: FAIL {path} lists no banned cell")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--eco", action="store_true", help="fail on banned cells too")
+    parser.add_argument("--banned", help="list of banned cells, such as the kit update's, in place of the kit's Liberty")
     parser.add_argument("layout", help="netlist (.v) or DEF")
     options = parser.parse_args()
     if not os.path.isfile(options.layout):
@@ -94,7 +109,8 @@ def main():
     print(f"vt: {total} cells, LVT {by_vt['L']}, SLVT {by_vt['SL']}, RVT {by_vt['R']}")
     print(f"vt: SLVT share {share:.1f}% (limit {SLVT_LIMIT_PCT:.0f}%)")
 
-    banned = banned_cells()
+    banned = banned_from_list(options.banned) if options.banned else banned_cells()
+    print(f"vt: {len(banned)} banned cells from {options.banned or LIB_DIR}")
     found_banned = {name: count for name, count in used.items() if name in banned}
     for name, count in sorted(found_banned.items()):
         print(f"vt: banned cell {name}, {count} instances")
