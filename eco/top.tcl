@@ -23,7 +23,6 @@ set top_setup_margin 10
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-top_crossing_margin
 top_wire_rc
 top_dont_use
 set block [ord::get_db_block]
@@ -43,6 +42,8 @@ foreach corner $top_corners {
 }
 eco_report before
 
+# Time the crossings with the layout's extra uncertainty from here on
+top_crossing_margin
 # Repair on the extracted wires, routing the touched nets each round
 # Plain fillers come out so that new and larger cells find room; the decoupling cells of the
 # northeast cell stay where they are, so that no logic moves into it. The feedthroughs and
