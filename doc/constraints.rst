@@ -139,8 +139,7 @@ Exceptions
 
 The design has no multicycle paths. The exceptions are a case analysis on
 ``scan_en`` in each mode and one false path of the setup check from the scan
-inputs in the functional mode, at the top from the slices' scan inputs and in
-the slice from every scan input.
+inputs in the functional mode, at each level from every scan input.
 
 .. list-table::
    :header-rows: 1

@@ -40,9 +40,10 @@ signoff_step() {
   grep -h '^SIGNOFF' "$out/signoff-$config.log" | tee -a "$summary" || true
 }
 
-# Build both levels and both ECOs
+# Build both levels, both ECOs and the hand-off folders
 step build make handoff-slice handoff-top
 step build-eco make eco
+step handoff make handoff
 
 # Sign-off of each configuration
 for pair in "pme_slice pme_slice_eco" "pme_top pme_top_eco"; do
@@ -61,7 +62,7 @@ step checks-floorplan make check-floorplan-slice check-floorplan-top
 step own-checks make own-checks CHECK_STAGE=final
 step own-checks-eco make own-checks-eco
 step xprop make xprop
-step selftests make own-checks-selftest kit-update-selftest check-floorplan-selftest
+step selftests make own-checks-selftest kit-update-selftest check-floorplan-selftest handoff-selftest
 
 # The background steps wrote their own lines; read the failures back from the summary
 mapfile -t failed < <(grep -o '^signoff-all: [^ ]* FAILED' "$summary" | awk '{print $2}')
