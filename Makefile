@@ -51,6 +51,9 @@ include eco/eco.mk
 include tools/eco_trial.mk
 include tools/eco.mk
 
+# Hand-off views and folders of every level, before and after the kit update
+include tools/handoff.mk
+
 # Every level and both ECOs to GDS, every sign-off configuration and the own checks
 .PHONY: signoff
 signoff:
