@@ -44,23 +44,27 @@ eco_report before
 
 # Time the crossings with the layout's extra uncertainty from here on
 top_crossing_margin
+
 # Repair on the extracted wires, routing the touched nets each round
-# Plain fillers come out so that new and larger cells find room; the decoupling cells of the
-# northeast cell stay where they are, so that no logic moves into it. The feedthroughs and
-# broadcast trees are opened as in the routing stage.
-set fillers 0
-set decaps {}
+# Every filler and decoupling cell comes out, so that new and larger cells find room and the
+# repair's legalizer fills with the kit's spacers of every width; with the northeast cell's
+# decoupling cells left in, it knew only widths of four sites and more, and failed on a gap of
+# one. A placement blockage holds logic out of the northeast cell meanwhile, as at the
+# floorplan, and the cell is filled again afterwards. The feedthroughs and broadcast trees are
+# opened as in the routing stage.
+remove_fillers
+set slice_columns {}
+set slice_rows {}
 foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match FILLER* $name]} {
-        odb::dbInst_destroy $inst
-        incr fillers
-    } elseif {[string match DECAP* $name]} {
-        $inst setPlacementStatus FIRM
-        lappend decaps $inst
+    if {[[$inst getMaster] isBlock]} {
+        lappend slice_columns [[$inst getBBox] xMin]
+        lappend slice_rows [[$inst getBBox] yMin]
     }
 }
-puts "eco: $fillers fillers taken out, [llength $decaps] decoupling cells held"
+set halo [ord::microns_to_dbu 1.08]
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [expr {[lindex [lsort -integer -unique $slice_columns] 2] - $halo}] \
+    [expr {[lindex [lsort -integer -unique $slice_rows] 2] - $halo}] [$core xMax] [$core yMax]
 set held_nets [get_nets -of_objects [get_pins -of_objects [get_cells {*_feed* broadcast_*}]]]
 unset_dont_touch $held_nets
 if {[info commands hook_top_routed_repair] eq ""} {
@@ -68,9 +72,7 @@ if {[info commands hook_top_routed_repair] eq ""} {
 }
 tool_hook routed_repair $platform/rcx_patterns.rules
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {*_feed* broadcast_*}]]]
-foreach inst $decaps {
-    $inst setPlacementStatus PLACED
-}
+source $top_dir/decap.tcl
 
 # Speed the LVT data cells of paths under the margin
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
