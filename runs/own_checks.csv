@@ -175,3 +175,59 @@ flat_shift_slow_setup_wns_ps,8813.1,0,pme_top,2026-12-21T10:17Z,"build/pme_top/f
 flat_shift_slow_setup_tns_ps,0.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
 flat_shift_slow_hold_wns_ps,7.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
 flat_shift_slow_hold_tns_ps,0.0,0,pme_top,2026-12-21T10:17Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+scan_chains_failed,0,0,pme_slice,2026-12-21T14:18Z,build/pme_slice/final/pme_slice.v
+scan_flops_shifted,4364,4364,pme_slice,2026-12-21T14:18Z,build/pme_slice/final/pme_slice.v
+scan_chains_failed,0,0,pme_top,2026-12-21T14:18Z,build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v
+scan_flops_shifted,38265,38265,pme_top,2026-12-21T14:18Z,build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v
+vt_slvt_pct,17.2,32,pme_slice,2026-12-21T14:18Z,build/pme_slice/final/pme_slice.v
+vt_banned_cells,0,0,pme_slice,2026-12-21T14:18Z,build/pme_slice/final/pme_slice.v
+vt_slvt_pct,16.3,32,pme_top,2026-12-21T14:18Z,build/pme_top/final/pme_top.v
+vt_banned_cells,0,0,pme_top,2026-12-21T14:18Z,build/pme_top/final/pme_top.v
+flat_func_fast_unannotated_drivers,0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_wns_ps,275.1,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_tns_ps,0.0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_wns_ps,7.6,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_tns_ps,0.0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_unannotated_drivers,0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_wns_ps,25.4,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_tns_ps,0.0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_wns_ps,13.3,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_tns_ps,0.0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_unannotated_drivers,0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_wns_ps,9062.4,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_tns_ps,0.0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_wns_ps,7.6,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_tns_ps,0.0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_unannotated_drivers,0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_wns_ps,8812.7,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_tns_ps,0.0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_wns_ps,13.3,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_tns_ps,0.0,0,pme_top,2026-12-21T14:18Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+scan_chains_failed,0,0,pme_slice,2026-12-21T14:36Z,build/eco/pme_slice/final/pme_slice.v
+scan_flops_shifted,4364,4364,pme_slice,2026-12-21T14:36Z,build/eco/pme_slice/final/pme_slice.v
+scan_chains_failed,0,0,pme_top,2026-12-21T14:36Z,build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v
+scan_flops_shifted,38265,38265,pme_top,2026-12-21T14:36Z,build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v
+vt_slvt_pct,18.6,32,pme_slice,2026-12-21T14:36Z,build/eco/pme_slice/final/pme_slice.v
+vt_banned_cells,0,0,pme_slice,2026-12-21T14:36Z,build/eco/pme_slice/final/pme_slice.v
+vt_slvt_pct,16.3,32,pme_top,2026-12-21T14:36Z,build/eco/pme_top/final/pme_top.v
+vt_banned_cells,0,0,pme_top,2026-12-21T14:36Z,build/eco/pme_top/final/pme_top.v
+flat_func_fast_unannotated_drivers,0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_wns_ps,255.1,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_tns_ps,0.0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_wns_ps,7.3,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_tns_ps,0.0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_unannotated_drivers,0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_wns_ps,6.5,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_tns_ps,0.0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_wns_ps,10.4,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_tns_ps,0.0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_unannotated_drivers,0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_wns_ps,9042.4,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_tns_ps,0.0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_wns_ps,7.3,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_tns_ps,0.0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_unannotated_drivers,0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_wns_ps,8793.8,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_tns_ps,0.0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_wns_ps,10.4,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_tns_ps,0.0,0,pme_top,2026-12-21T14:36Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
