@@ -53,3 +53,7 @@ pnr-top-09,2026-12-21T01:27Z,pme_top,final,-5.0,-24.4,11.1,,,4077.8,27007,b4d934
 pnr-top-09,2026-12-21T01:49Z,pme_top,final,8.2,0,11.1,,,4077.8,27007,8b40607,runs/pnr-top-09.rst
 pnr-slice-08,2026-12-21T08:56Z,pme_slice,final,14.9,0,7.6,,,5147.4,41015,346dd2f,runs/pnr-slice-08.rst
 pnr-top-10,2026-12-21T10:01Z,pme_top,final,14.9,0,15.4,,,3759.4,25636,346dd2f,runs/pnr-top-10.rst
+pnr-slice-08,2026-12-21T13:05Z,pme_slice,final,14.9,0,7.6,,,5147.4,41015,6870b48,runs/pnr-top-11.rst
+pnr-top-11,2026-12-21T13:46Z,pme_top,final,26.4,0,14.1,,,3914.0,25433,6870b48,runs/pnr-top-11.rst
+eco-slice-01,2026-12-21T13:12Z,pme_slice,eco,6.5,0,7.3,,,,41140,6870b48,runs/eco-slice-01.rst
+eco-top-01,2026-12-21T14:17Z,pme_top,eco,12.5,0,14.1,,,3915.9,25453,63c4e58,runs/eco-top-01.rst
