@@ -180,3 +180,31 @@ proc eco_changes {start_masters} {
     puts "eco: changes, [dict get $kinds $kind] x $kind"
   }
 }
+
+# Extract as sign-off does, with OpenROAD's extractor, and read the result into every corner
+proc eco_signoff_parasitics {name corners} {
+  set def $::out_dir/$name.def
+  set spef $::out_dir/$name.spef
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::extract_script >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Extract with the router and read the result into every corner
+proc eco_router_parasitics {name corners} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::out_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $::out_dir/$name.spef
+  }
+}
+
+# Return the worst hold end at a corner and its slack
+proc eco_worst_hold {corner} {
+  set path [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 1] 0]
+  return [list [get_property $path endpoint] [get_property $path slack]]
+}

@@ -71,17 +71,48 @@ if {[info commands hook_top_routed_repair] eq ""} {
     error "eco: the routed repair step is missing from the hook file, so the ECO cannot repair"
 }
 tool_hook routed_repair $platform/rcx_patterns.rules
+
+# Read the layout as sign-off does, and repair hold again on the crossings that it reads worse
+# Sign-off's extractor makes one resistor of each straight wire and puts its coupling at one end,
+# where the router's spreads it along the wire, so sign-off reads the far ends of the top's
+# longest nets and clock branches slower (runs/eco-top-01). Hold from clk_axi into clk_core read
+# 19.7 ps worse there than in the router. The routed repair keeps 14 ps of hold on the router's
+# reading and sign-off is to keep 5, so the crossing's extra hold uncertainty for a second repair
+# is the measured gap less 9 ps, and never under the 5 ps of the first.
+set ::env(EXTRACT_BLOCK_LEFS) $::env(SLICE_LEF)
+set extract_script [file dirname [file dirname [file normalize [info script]]]]/flow/common/extract_openroad.tcl
+eco_signoff_parasitics eco_round1_signoff $top_corners
+top_crossing_margin 0 0
+eco_report "round 1, sign-off's extraction"
+lassign [eco_worst_hold fast] hold_end signoff_hold
+eco_router_parasitics eco_round1 $top_corners
+eco_report "round 1, router's extraction"
+set hold_path [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack -to $hold_end] 0]
+set hold_gap [expr {[get_property $hold_path slack] - $signoff_hold}]
+set hold_extra [expr {max(5.0, $hold_gap - 9.0)}]
+puts [format "eco: hold at %s reads %.1f ps worse at sign-off, %.1f ps more hold uncertainty from clk_axi to clk_core" \
+  [get_full_name $hold_end] $hold_gap $hold_extra]
+top_crossing_margin 15.0 $hold_extra
+tool_hook routed_repair $platform/rcx_patterns.rules
+top_crossing_margin
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {*_feed* broadcast_*}]]]
 source $top_dir/decap.tcl
 
-# Speed the LVT data cells of paths under the margin
+# Time the repaired layout on the router's extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/eco_repaired.spef
 foreach corner $top_corners {
     read_spef -corner $corner $out_dir/eco_repaired.spef
 }
 eco_report repaired
-vt_speedup_margin $top_setup_margin 5.0
+
+# Speed the LVT data cells of paths under the ECO's setup goal on sign-off's reading
+# Same footprint and pins, so the routes stand.
+eco_signoff_parasitics eco_round2_signoff $top_corners
+top_crossing_margin 0 0
+eco_report "repaired, sign-off's extraction"
+vt_speedup_margin 7.0 5.0
+eco_report "swapped, sign-off's extraction"
 
 # Fill, and check that no banned cell is left
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -104,6 +135,12 @@ foreach corner $top_corners {
 }
 eco_report after
 eco_changes $start_cells
+eco_signoff_parasitics eco_after_signoff $top_corners
+eco_report "after, sign-off's extraction"
+report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/eco_signoff_electrical.rpt
+foreach corner $top_corners {
+    read_spef -corner $corner $final_dir/pme_top.spef
+}
 set stage eco
 clock_report $stage $top_corners
 source $top_dir/stage_report.tcl
