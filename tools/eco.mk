@@ -57,13 +57,14 @@ eco-views-slice: eco-slice
 # Top: the same on the frozen top, with the ECO'd slice's views
 ECO_TOP_INPUTS = $(ECO_TOP_START) $(KIT_UPDATE_OUTPUTS) $(ECO_SLICE_VIEWS) $(TOP_PNR_SDC) $(TOP_PNR_HOOKS) \
 	flow/top/setup.tcl flow/top/clock_report.tcl flow/top/stage_report.tcl flow/common/via_resistance.tcl \
-	flow/common/vt_recover.tcl flow/common/vt_margin.tcl flow/common/net_pins.tcl eco/common.tcl eco/top.tcl
+	flow/common/vt_recover.tcl flow/common/vt_margin.tcl flow/common/net_pins.tcl flow/common/extract_openroad.tcl \
+	eco/common.tcl eco/top.tcl
 ECO_TOP_OUTPUTS = $(ECO_TOP)/final/pme_top.odb $(ECO_TOP)/final/pme_top.def $(ECO_TOP)/final/pme_top.v \
 	$(ECO_TOP)/final/pme_top.spef
 
 eco-top: final-top eco-views-slice
 	$(call stage,$(ECO_TOP)/eco.stamp,$(ECO_TOP_INPUTS),$(TOP_PNR_VERSION) $(TOP_PNR_CORNERS),$(ECO_TOP_OUTPUTS),\
-	$(call eco_run,eco/top.tcl,$(ECO_LOGS)/top.log,PLATFORM_DIR=$(abspath $(KIT_UPDATE)) TOP_OUT=$(ECO_TOP) \
+	$(call eco_run,eco/top.tcl,$(ECO_LOGS)/top.log,PLATFORM_DIR=$(abspath $(KIT_UPDATE)) TOP_OUT=$(ECO_TOP) OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  SLICE_LEF=$(ECO_SLICE)/views/pme_slice.lef SLICE_LIB=$(ECO_SLICE)/views/pme_slice_slow.lib TOP_SDC=$(TOP_PNR_SDC) \
 	  PNR_HOOKS=$(TOP_PNR_HOOKS) TOP_CORNERS='$(TOP_PNR_CORNERS)' ECO_START=$(ECO_TOP_START)))
 
