@@ -37,6 +37,13 @@ after routing.
    * - ``own-checks-selftest``
      - Each check on a bad input
      - Each check fails with its expected message
+   * - ``own-checks-eco``
+     - All of the above on the ECO'd layouts, with the derived kit and its
+       list of 54 banned cells, into ``build/eco/checks/``
+     - As above, with ``VT_ECO=1``
+   * - ``handoff-selftest``
+     - The hand-off manifest on a folder with a missing and an empty file
+     - The manifest refuses the folder and names both files
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +130,12 @@ count of the others must be zero, because any other value means that a SPEF
 does not belong to its netlist, and a line of the annotation report that is
 not a pin fails the session. The worst endpoints and the
 worst path of each side go to ``build/checks/flat/reports/``.
+
+The parasitics are the router's own. Sign-off's extraction puts the
+coupling of a long straight wire at one end and reads the top's longest
+nets slower (runs/eco-top-01), so the flat figures are optimistic on them.
+On pnr-top-11 flat timing reads hold +7.6 ps at FF where the top's own
+sign-off reads +2.1 ps on a crossing into ``clk_core``.
 
 A run without extracted SPEF never passes. At ``CHECK_STAGE=placed`` the
 check first estimates each level's parasitics from its placed DEF
