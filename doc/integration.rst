@@ -625,10 +625,13 @@ Open items
      - Aim or limit
      - Run
    * - Top's whole sign-off
-     - Every check's items passed, but the verdict is FAIL, because the
-       pending list still held a row for the top's slew, under which
-       nothing failed. The row is removed, and the whole run must be
-       repeated
+     - The verdict is FAIL. The constrained check finds the paths from
+       ``scan_in[71]`` into the ``clk_axi`` flops without a bound, because
+       the functional constraints' setup false path covers them, and the
+       electrical check fails on a pending row for the top's slew, under
+       which nothing failed any more. The row is removed. The constraints
+       must bound those paths, and the top must be laid out and signed off
+       again
      - SIGNOFF PASS
      - signoff-pme_top-07
    * - Top hold at FF
