@@ -113,9 +113,55 @@ update's rules and via resistance, 1 minute for the top):
   hold repair asked for 1,818 buffers on those estimates, and placement
   failed its check, so no layout came out of it. Not committed.
 
+- A second routed repair with every slew limit scaled by the worst ratio
+  of the two readings (0.554, so 171 ps) and with the crossing's hold
+  uncertainty raised by the measured gap: 570 pins read over the scaled
+  limit, the repair ran 37 minutes and added 323 cells, and sign-off's
+  reading then gave setup +8.9 ps, hold +6.1 ps and 14 pins over 320 ps,
+  the worst 436.0 ps on a buffer that this repair had added. Not committed.
+
 A repair that sees sign-off's parasitics needs the split nets extracted
 again before it judges them, so each round must route and extract before
 the next; that loop is not written yet.
+
+Second version of the stage
+---------------------------
+
+Commit 393a94f keeps what helped. The stage extracts its layout as
+sign-off does (``flow/common/extract_openroad.tcl``, OpenROAD's extractor
+with the kit update's rules and via resistance, about 70 s), measures how
+much worse the worst hold end reads there than in the router (19.8 ps at
+``u_registers.staging[124]``), runs the routed repair a second time with
+the crossing's hold uncertainty raised by that gap less 9 ps (10.8 ps), and
+swaps LVT data cells to SLVT on paths under 7 ps of setup on sign-off's
+reading. It ran on the same frozen top at 17:27 UTC, directly with the
+router and the environment that ``make eco-top`` gives (make would have
+rebuilt the top's earlier stages, whose constraints had just been edited
+and restored), in 531 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Router's extraction, setup / hold
+     - Sign-off's extraction, setup / hold / slew misses
+   * - After the first routed repair
+     - +12.5 / +14.1 ps
+     - +0.7 / +0.6 ps / 17
+   * - After the second routed repair
+     - +12.6 / +14.1 ps
+     - +0.7 / +6.3 ps / 17
+   * - After the swaps and fill
+     - +12.6 / +14.1 ps
+     - +12.4 / +6.3 ps / 17
+
+Changes against the frozen layout: 38 cells added (33 BUFx2 and 5 BUFx4,
+all LVT), 21 resized, 15 swapped from LVT to SLVT; 25,471 cells, 3,917.3
+um2, SLVT 16.3%. The in-flow reading with sign-off's extraction matched
+sign-off's own slack and electrical checks on the first version within
+0.3 ps and on the count of slew misses, but sign-off has not run on this version,
+and its GDS, views and hand-off folder were not rebuilt (those in build/
+are the first version's). The 17 slew misses stay open.
 
 The ECO configuration therefore does not pass yet: its electrical check
 fails on 17 pins, and setup and hold miss the ECO's own goals of +5 and +3
