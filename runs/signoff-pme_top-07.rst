@@ -59,9 +59,11 @@ build folder: the false path restricted to ``clk_core`` and a bound of 941
 ps into ``clk_axi``. The bound counts from the registers' mean clock
 arrival, so the path read -269.9 ps after the tree stage and the tree
 stage's repairs chased it (SLVT 29.1%); the build was stopped and the
-constraints restored. The bound must exceed that arrival (one ``clk_axi``
-period, 1,882 ps, would), and the top must then be laid out and signed off
-again. signoff/pending lists the item.
+constraints restored. A second trial to the tree stage with a bound of one
+``clk_axi`` period (1,882 ps) met it with +428.3 ps, but synthesis then gave
+13,072 cells instead of 13,068 and the tree stage read +8.7 ps of setup at
+SS where pnr-top-11's had read +21.0 ps, so the top must be laid out and
+signed off again with that change. signoff/pending lists the item.
 
 Setup at SS meets the first closure's +20 ps with 7.2 ps to spare. Hold at
 FF (+2.1 ps) misses its +5 ps: the router read no hold under +14.1 ps, and
