@@ -325,28 +325,28 @@ their view.
      - 434.6 ps (395.2 to 471.8)
      - 432.9 ps
      - 414.6 ps
-   * - signoff-pme_top-05, on pnr-top-09
+   * - signoff-pme_top-07, on pnr-top-11
      - SS
-     - 680.2 ps
+     - 727.0 ps
      - not reported
-     - 655.5 ps
-   * - signoff-pme_top-05, on pnr-top-09
+     - 703.2 ps
+   * - signoff-pme_top-07, on pnr-top-11
      - TT
-     - 525.4 ps
+     - 551.1 ps
      - not reported
-     - 492.6 ps
-   * - signoff-pme_top-05, on pnr-top-09
+     - 523.3 ps
+   * - signoff-pme_top-07, on pnr-top-11
      - FF
-     - 436.8 ps
+     - 450.0 ps
      - not reported
-     - 396.3 ps
+     - 416.7 ps
 
 Inside the block the ``clk_axi`` tree reaches its registers 9.7 ps (SS) and
 20.0 ps (FF) before the ``clk_core`` registers' mean on pnr-top-11. That
 phase is timed inside the block and asks nothing of you. Sign-off measured
-28 ps of clock skew at the top (signoff-pme_top-05). A slice's own tree
+29.8 ps of clock skew at the top (signoff-pme_top-07). A slice's own tree
 adds 284.1 ps at SS, 213.5 ps at TT and 173.7 ps at FF from its clock pin
-(signoff-pme_slice-06).
+(signoff-pme_slice-07).
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock port (the Tiznit-PME timing constraints, section Top
