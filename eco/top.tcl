@@ -35,11 +35,7 @@ eco_route_moved $swaps $out_dir/reports/eco_swap_drc.rpt {-bottom_routing_layer 
 
 # Time the frozen layout on the updated kit
 kit_via_resistance $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/eco_before.spef
-foreach corner $top_corners {
-    read_spef -corner $corner $out_dir/eco_before.spef
-}
+eco_router_parasitics eco_before $top_corners
 eco_report before
 
 # Time the crossings with the layout's extra uncertainty from here on
@@ -99,11 +95,7 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {*_feed* b
 source $top_dir/decap.tcl
 
 # Time the repaired layout on the router's extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/eco_repaired.spef
-foreach corner $top_corners {
-    read_spef -corner $corner $out_dir/eco_repaired.spef
-}
+eco_router_parasitics eco_repaired $top_corners
 eco_report repaired
 
 # Speed the LVT data cells of paths under the ECO's setup goal on sign-off's reading
