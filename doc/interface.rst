@@ -173,7 +173,12 @@ Each counter counts words (``ERR_KEEP``, ``ERR_SOP``) or packets
 
 ``in_ready`` is low during a core reset, stays low after it until software
 sets ``CONTROL.SCAN_ENABLE``, and falls when that bit is cleared. It also
-falls when the engine is full (see `Flow control`_).
+falls when the engine is full (see `Flow control`_). Clearing
+``SCAN_ENABLE`` stops only the input. Words already taken are scanned, and
+their records still leave.
+
+On both streams, once valid is high it stays high, with the data unchanged,
+until the transfer is taken. A core reset is the only exception.
 
 Records
 -------
@@ -243,9 +248,11 @@ input buffer and the gearbox hold. For packets of 64 bytes that is about 42
 words.
 
 With ``out_ready`` high and sparse matches, the engine takes one eight-byte
-beat in every core cycle. The latency from the cycle in which a word is
-accepted to the cycle in which the record of a match on its last byte is
-first valid on ``out_record`` is at most 20 cycles without contention.
+beat in every core cycle for packets of nine bytes or more. Packets of one
+beat (1 to 8 bytes) are held by the eight-packet limit above to about 0.87
+beats a cycle. Without contention, the record of a match on the last byte
+of a word is valid on ``out_record`` at most 14 ``clk_core`` edges after
+the edge that accepts the word.
 
 Register port
 -------------
@@ -253,7 +260,8 @@ Register port
 The port is AXI4-Lite with a 16-bit byte address and 32-bit data. Bits 1:0
 of an address are ignored. The port takes a write when it has both the
 address and the data, and a read when no write is waiting, and it serves one
-access at a time. When a write and a read are both waiting, the write goes
+access at a time. A write is waiting once both its address and its data are
+valid. When a write and a read are both waiting, the write goes
 first. Every ready is registered, so a transfer is accepted one ``clk_axi``
 cycle after its valid is first seen, at the earliest.
 
@@ -293,7 +301,7 @@ SLVERR (2).
      - ``COMMAND``
      - WO
      - Bits 1:0 operation, bits 10:8 slice, bits 23:16 byte value. A write
-       starts the operation (see `Commands`_).
+       starts the operation (see `Commands`_). A read returns 0 with OKAY.
    * - 0x0014
      - ``READ_SELECT``
      - RW
@@ -302,11 +310,12 @@ SLVERR (2).
    * - 0x0018
      - ``PACKETS``
      - RO
-     - Packets taken, wrapping
+     - Packets whose last beat has been sent to the slices, wrapping. While
+       the broadcast waits, that can be well after the last word was taken.
    * - 0x001C
      - ``MATCHES``
      - RO
-     - Match records sent, wrapping
+     - Match records taken on ``out_record``, wrapping
    * - 0x0020
      - ``ERR_KEEP``
      - RO
@@ -333,12 +342,14 @@ SLVERR (2).
      - RO
      - Word ``w`` of the entry that ``READ_SELECT`` names
 
-The counters are cleared by a core reset. A write to a read-only register
-or to an unmapped offset has no effect and returns SLVERR; a read of an
-unmapped offset returns 0 with SLVERR. ``axi_wstrb`` selects the bytes that
-a write changes in ``CONTROL``, ``READ_SELECT`` and the staging register. A
-write to ``COMMAND`` or ``STATUS`` needs all four strobes, and otherwise has
-no effect and returns SLVERR.
+The counters are cleared by a core reset. Bits not named in ``CONTROL``,
+``STATUS``, ``PARAMS`` and ``READ_SELECT`` read as 0 and ignore writes. A
+write to a read-only register or to an unmapped offset has no effect and
+returns SLVERR; a read of an unmapped offset returns 0 with SLVERR.
+``axi_wstrb`` selects the bytes that a write changes in ``CONTROL``,
+``READ_SELECT`` and the staging register. A write to ``COMMAND`` or
+``STATUS`` needs all four strobes, and otherwise has no effect and returns
+SLVERR.
 
 Tables and masks
 ~~~~~~~~~~~~~~~~
@@ -394,7 +405,8 @@ once the clear has started.
 
 A read of ``READn`` reads word ``n`` of the named lane copy of a table
 entry, or word ``n`` of a mask (the lane field is then ignored), at the
-time of the read.
+time of the read. A ``READn`` read while ``CLEAR_BUSY`` is set is carried
+out once the clear has ended.
 
 To load a pattern set, write the eight staging words and then
 ``WRITE_ENTRY`` for each byte value and slice, or run ``CLEAR_TABLES`` and
@@ -415,8 +427,9 @@ Requests that meet
        of that slice waits one cycle. Every beat read from the table after
        the write sees the new entry. A beat that is read again after a
        reject reads the entry again. So beats taken before the write's
-       request was sent may see either value, and beats taken after its
-       response see the new one.
+       request was sent may see either value, and words taken at or after
+       the first ``clk_core`` edge that samples ``axi_bvalid`` high see the
+       new one.
    * - Mask write against the scan
      - The mask changes between two beats. Beats taken after the response
        use the new mask; earlier beats may use either.
@@ -457,8 +470,8 @@ least two whole ``clk_axi`` cycles (four ``clk_core`` cycles). Hold
        storage, the tags, the counters, ``SCAN_ENABLE``, ``READ_SELECT``
        and the staging register are cleared, and every record not yet taken is dropped. The
        tables keep their contents. ``in_ready`` and ``out_valid`` are low
-       from the first edge at which the reset is seen until software sets
-       ``SCAN_ENABLE`` again. ``STATUS.CORE_RESET`` is set.
+       from the first ``clk_core`` edge that samples ``rst_core_n`` low
+       until software sets ``SCAN_ENABLE`` again. ``STATUS.CORE_RESET`` is set.
    * - Core reset during ``CLEAR_TABLES``
      - The clear stops. It runs through the byte values in ascending order,
        so the entries below some byte value are cleared and the others keep

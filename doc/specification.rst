@@ -106,7 +106,8 @@ flop.
      - First beat of a packet
    * - ``beat_number[9:0]``
      - in
-     - Beat number, counting every beat sent since reset, modulo 1024
+     - Beat number, counting every beat sent since reset, modulo 1024.
+       The first beat after a reset is number 0.
    * - ``beat_credit``
      - out
      - One pulse for each beat that leaves the beat queue
@@ -146,7 +147,9 @@ flop.
      - Read word, valid with ``cfg_done``
 
 A slice accepts a new ``cfg_valid`` only after the previous request's
-``cfg_done``; the top never sends two at once.
+``cfg_done``; the top never sends two at once. A slice takes a beat or a
+configuration request at the first edge after the one that samples
+``rst_core_n`` high.
 
 Beat queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -324,7 +327,9 @@ Latency
 
    * - Stage
      - Cycles
-   * - Input buffer and gearbox
+   * - Input buffer, behind the high beat of the word before
+     - 1
+   * - Gearbox, low and high beat
      - 2
    * - Broadcast register
      - 1
@@ -334,17 +339,19 @@ Latency
      - 2
    * - Compute, capture in ``M``
      - 1
-   * - Encoder register and match FIFO, bypassed when empty
+   * - Encoder register and match FIFO
      - 2
    * - Slice output register
      - 1
    * - Merge queue, selection and output register
      - 3
-   * - Total, from the accepting edge to the record
-     - 13
+   * - Total, ``clk_core`` edges from the edge that accepts the word to the
+       record of a match on its last byte
+     - 14
 
-The limit is 20 cycles without contention. The bench measures it
-(``FIGURE latency_cycles``).
+A word that goes straight to the head of the input buffer skips the first
+row, so its record comes one edge earlier. The limit is 20 cycles without
+contention. The bench measures the total (``FIGURE latency_cycles``).
 
 RTL freeze
 ----------
