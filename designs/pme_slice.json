@@ -53,7 +53,7 @@
       "+test=workload",
       "+test=dr1_match_burst,dr4_back_to_back",
       "+test=dr3_output_stall",
-      "+test=table_update",
+      "+test=table_update,table_stall",
       "+test=dr7_core_reset",
       "+test=dr6_reset_access",
       "+test=axi_reset",

@@ -393,7 +393,9 @@ Commands
      - ``CLEAR_TABLES``
      - Sets every entry of every slice to all ones, one byte value at a
        time in all slices at once. Each byte value waits for every slice to
-       confirm the write, so the clear takes about 1,300 core cycles.
+       confirm the write, so the clear takes about 1,300 core cycles. A
+       slice that is reading a beat again can hold a byte value one cycle
+       more, so the clear ends within 1,550 core cycles.
        ``CLEAR_BUSY`` is high until it ends. The slice and byte value
        fields are ignored.
 
@@ -423,8 +425,9 @@ Requests that meet
    * - Requests
      - Outcome
    * - Table write or read against the scan of the same slice
-     - The access takes the slice's table port for one cycle, and the scan
-       of that slice waits one cycle. Every beat read from the table after
+     - The access takes the slice's table port for one cycle, after
+       waiting at most one cycle for it whatever the output does, and the
+       scan of that slice waits one cycle. Every beat read from the table after
        the write sees the new entry. A beat that is read again after a
        reject reads the entry again. So beats taken before the write's
        request was sent may see either value, and words taken at or after

@@ -182,6 +182,11 @@ signals.
 
 A configuration access takes the macros for one cycle. The issue stage
 sends no beat in that cycle, and the compute stage sees an empty slot. A
+table access takes the macros in the cycle after its request reaches the
+issue stage, or one cycle later when that cycle is the second cycle of a
+replay. In the first cycle of a replay the access takes the macros, the
+replay buffer keeps its two beats, and the replay starts one cycle later.
+So a table access waits at most one cycle, whatever the output does. A
 table read keeps each lane's selected word in a register beside the lane's
 macros in the cycle after the macro read, and the lane select follows one
 cycle later. A mask read registers the selected mask word before it joins

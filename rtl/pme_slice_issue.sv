@@ -33,15 +33,25 @@ module pme_slice_issue (
     logic        older_valid;
     logic [82:0] older_beat;
     logic        replay_second;
+    logic        replay_late;
     logic        replay_select;
+    logic        replay_read;
+    logic        keep_replay;
+    logic        slot_live;
     logic        beat_select;
     logic        consume;
     logic        sampled_valid;
     logic [82:0] sampled_beat;
 
     // Select the macro source from flops only
-    assign replay_select = reject | replay_second;
-    assign table_grant = table_request & ~replay_select;
+    // A table access may take the macros in a reject cycle. The replay then starts one cycle
+    // later (replay_late), and the replay buffer keeps its two beats through the access. The
+    // access waits only in the second cycle of a replay and in the cycle after it took a reject
+    // cycle, so it takes the macros at most one cycle after its request.
+    assign replay_select = reject | replay_second | replay_late;
+    assign table_grant = table_request & ~replay_second & ~replay_late;
+    assign replay_read = replay_select & ~table_grant;
+    assign keep_replay = table_grant & reject;
     assign beat_select = ~replay_select & ~table_request;
     assign consume = beat_select & address_valid;
     assign take = ~address_valid | consume;
@@ -64,12 +74,12 @@ module pme_slice_issue (
     // Macro address, enable and write
     for (genvar k = 0; k < 8; k++) begin : g_pin
         always_comb begin
-            if (replay_select) begin
-                sram_address[k] = older_beat[8*k +: 8];
-                sram_enable[k] = older_valid & older_beat[LANES_LSB + k];
-            end else if (table_request) begin
+            if (table_grant) begin
                 sram_address[k] = table_index;
                 sram_enable[k] = table_write | (table_lane == 3'(k));
+            end else if (replay_select) begin
+                sram_address[k] = older_beat[8*k +: 8];
+                sram_enable[k] = older_valid & older_beat[LANES_LSB + k];
             end else begin
                 sram_address[k] = address_beat[8*k +: 8];
                 sram_enable[k] = address_valid & address_beat[LANES_LSB + k];
@@ -80,19 +90,26 @@ module pme_slice_issue (
     assign sram_write = table_grant & table_write;
 
     // Beat that the macros sample at this edge
-    assign sampled_valid = replay_select ? older_valid : consume;
-    assign sampled_beat = replay_select ? older_beat : address_beat;
+    assign sampled_valid = replay_read ? older_valid : consume;
+    assign sampled_beat = replay_read ? older_beat : address_beat;
 
-    // Keep the last two samples for a replay; a table access leaves an empty slot
+    // Keep the last two samples for a replay; a table access leaves an empty slot, and one
+    // that takes a reject cycle leaves the two samples in place for the replay that follows
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             newer_valid <= 1'b0;
             older_valid <= 1'b0;
             replay_second <= 1'b0;
+            replay_late <= 1'b0;
+            slot_live <= 1'b0;
         end else begin
-            newer_valid <= sampled_valid;
-            older_valid <= newer_valid;
-            replay_second <= reject;
+            if (!keep_replay) begin
+                newer_valid <= sampled_valid;
+                older_valid <= newer_valid;
+            end
+            replay_second <= (reject & ~keep_replay) | replay_late;
+            replay_late <= keep_replay;
+            slot_live <= sampled_valid;
         end
     end
 
@@ -100,13 +117,13 @@ module pme_slice_issue (
         if (sampled_valid) begin
             newer_beat <= sampled_beat;
         end
-        if (newer_valid) begin
+        if (newer_valid & ~keep_replay) begin
             older_beat <= newer_beat;
         end
     end
 
     // Compute stage slot
-    assign slot_valid = newer_valid;
+    assign slot_valid = slot_live;
     assign slot_number = newer_beat[NUMBER_LSB +: 10];
 
     // Slot control as it is loaded, for the compute stage's own copies

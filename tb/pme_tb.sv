@@ -235,6 +235,7 @@ module pme_tb;
   bit      scoreboard_broken = 1'b0;
   int      records_taken = 0;
   int      group_records [3];
+  int      records_after_skip = 0;
   logic [63:0] last_end_record;
 
   // order assertion
@@ -601,6 +602,7 @@ module pme_tb;
     int low;
     expect_t head;
     int status;
+    bit skipped;
 
     is_end = record[63];
     tag = record[55:40];
@@ -614,6 +616,7 @@ module pme_tb;
     check_order(is_end, tag, field, low);
     if (scoreboard_broken) return;
 
+    skipped = 1'b0;
     forever begin
       if (expected.size() == 0) begin
         fail($sformatf("extra record %s", describe(is_end, tag, field, low)));
@@ -629,6 +632,7 @@ module pme_tb;
       if (head.is_end == is_end && head.tag == tag && head.field == field && (is_end || head.index == low)) break;
       if (status == OPTIONAL) begin
         void'(expected.pop_front());
+        skipped = 1'b1;
         continue;
       end
       fail($sformatf("got %s, expected %s", describe(is_end, tag, field, low), describe_expect(head)));
@@ -637,6 +641,7 @@ module pme_tb;
     end
 
     void'(expected.pop_front());
+    if (skipped && !is_end) records_after_skip++;
     if (is_end) begin
       int count;
       count = packet_matches > 65535 ? 65535 : packet_matches;
@@ -1172,14 +1177,13 @@ module pme_tb;
   // Poll CLEAR_BUSY until the clear ends, and bound its time from the polls.
   // The clear starts between the command's handshake and its response, and it ends after the last
   // poll that saw CLEAR_BUSY set was taken and before the first poll that saw it clear answered.
-  // A time of about 1,300 core cycles is taken as one that rounds to 1,300, 1,250 to 1,349.
-  task automatic wait_clear_done(axi_result_t command);
+  task automatic time_clear(input axi_result_t command, output int shortest, output int longest);
     logic [31:0] status;
     axi_result_t poll;
     int busy_taken;
-    int shortest;
-    int longest;
     busy_taken = -1;
+    shortest = -1;
+    longest = -1;
     do begin
       axi_read_full(REG_STATUS, poll, status);
       if (poll.aborted || poll.resp !== OKAY) fail($sformatf("STATUS read while CLEAR_BUSY is set: response %b", poll.resp));
@@ -1191,10 +1195,22 @@ module pme_tb;
     end
     shortest = busy_taken < 0 ? 1 : busy_taken + 1 - command.response_cycle;
     longest = poll.response_cycle - command.take_cycle;
-    if (trace || test_name == "registers")
-      note($sformatf("clear: CLEAR_TABLES took %0d to %0d core cycles", shortest, longest));
+  endtask
+
+  // A time of about 1,300 core cycles is taken as one that rounds to 1,300, 1,250 to 1,349
+  function automatic void check_clear_time(int shortest, int longest);
     if (longest < 1250 || shortest > 1349)
       fail($sformatf("CLEAR_TABLES took %0d to %0d core cycles, against about 1,300", shortest, longest));
+  endfunction
+
+  task automatic wait_clear_done(axi_result_t command);
+    int shortest;
+    int longest;
+    time_clear(command, shortest, longest);
+    if (longest < 0) return;
+    if (trace || test_name == "registers")
+      note($sformatf("clear: CLEAR_TABLES took %0d to %0d core cycles", shortest, longest));
+    check_clear_time(shortest, longest);
   endtask
 
   task automatic clear_tables();
@@ -2607,6 +2623,175 @@ module pme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Table access and CLEAR_TABLES against a slice that keeps reading a beat again
+
+  // One-byte patterns of one value on bits 0, 4, ..., 92 of slice 0, so that every beat of that
+  // value ends 192 matches there
+  function automatic PatternSet stall_set(bit [7:0] value, int group);
+    PatternSet set;
+    set = new();
+    for (int b = 0; b <= 92; b += 4) begin
+      Pattern p;
+      p = set.add_at($sformatf("\\x%02x", value), 0, 0, b);
+      p.group = group;
+    end
+    return set;
+  endfunction
+
+  function automatic void send_stall_packet(bit [7:0] value);
+    packet_begin(160);
+    for (int o = 0; o < 160; o++) packet_byte[o] = value;
+    packet_send(0);
+  endfunction
+
+  // Read the eight words of a table entry, each timed in core cycles from its address handshake
+  // to its data; slowest is -1 when a word gets no OKAY
+  task automatic timed_entry_read(input int slice, input int value, output logic [255:0] content,
+                                  output int slowest);
+    axi_result_t result;
+    logic [31:0] word;
+    slowest = 0;
+    content = 'x;
+    reg_write(REG_READ_SELECT, select_word(TARGET_TABLE, 0, slice, value));
+    for (int w = 0; w < 8; w++) begin
+      axi_read_full(REG_READ + 16'(4 * w), result, word);
+      if (result.aborted || result.resp !== OKAY) begin
+        fail($sformatf("READ%0d of entry %02h in slice %0d not answered with OKAY", w, value, slice));
+        slowest = -1;
+        return;
+      end
+      content[32 * w +: 32] = word;
+      if (result.response_cycle - result.take_cycle > slowest) slowest = result.response_cycle - result.take_cycle;
+    end
+  endtask
+
+  // WRITE_ENTRY timed in core cycles from its handshake to its response, -1 when it gets none
+  task automatic timed_entry_write(input int slice, input int value, input logic [255:0] content, output int taken);
+    write_entry(slice, value, content);
+    taken = (last_write.aborted || last_write.response_cycle < 0) ? -1 : last_write.response_cycle - last_write.take_cycle;
+  endtask
+
+  // Slice 0 holds the 192 matches of a beat in M with out_ready low, so it reads the next beat
+  // again and again, while slice 5 has no match. Every access to slice 0 must answer at most one
+  // clk_axi cycle after the same access to slice 5.
+  task automatic test_table_stall();
+    PatternSet set;
+    logic [255:0] entry_busy;
+    logic [255:0] entry_idle;
+    logic [255:0] content;
+    logic [31:0] value;
+    int rejects_before;
+    int busy_time;
+    int idle_time;
+    int shortest;
+    int longest;
+
+    // Load the patterns and two known entries of byte value 7A
+    set = stall_set("a", 0);
+    load_patterns(set, 0);
+    use_patterns(set);
+    for (int w = 0; w < 8; w++) begin
+      entry_busy[32 * w +: 32] = rand32(0);
+      entry_idle[32 * w +: 32] = rand32(0);
+    end
+    write_entry(0, 8'h7A, entry_busy);
+    write_entry(5, 8'h7A, entry_idle);
+    set_filler(8'h80, 8'hFE);
+    enable_scan();
+    gap_percent = 0;
+    reg_read(REG_REJECTS, value);
+    rejects_before = value;
+
+    // Hold the output low behind slice 0's matches
+    note("stall: 160 bytes of 'a' with out_ready low, 192 matches in every beat of slice 0");
+    sink_mode = SINK_LOW;
+    send_stall_packet("a");
+    wait_cycles(400);
+    reg_read(REG_REJECTS, value);
+    if (value == rejects_before) fail("slice 0 read no beat again in the first 400 cycles of the stall");
+    rejects_before = value;
+
+    // Time the reads, slice 5 first
+    note("stall: READn of entry 7A in slice 5, then in slice 0");
+    timed_entry_read(5, 8'h7A, content, idle_time);
+    if (idle_time < 0) return;
+    note($sformatf("stall: READn of slice 5 answered in %0d core cycles", idle_time));
+    if (content !== entry_idle) fail($sformatf("entry 7A of slice 5 reads %h, expected %h", content, entry_idle));
+    timed_entry_read(0, 8'h7A, content, busy_time);
+    if (busy_time < 0) return;
+    note($sformatf("stall: READn of slice 0 answered in %0d core cycles", busy_time));
+    if (content !== entry_busy) fail($sformatf("entry 7A of slice 0 reads %h, expected %h", content, entry_busy));
+    if (busy_time > idle_time + 2)
+      fail($sformatf("READn of slice 0 answered in %0d core cycles, more than one clk_axi cycle after slice 5 (%0d)",
+                     busy_time, idle_time));
+
+    // Time the writes of new entries
+    note("stall: WRITE_ENTRY of entry 7A in slice 5, then in slice 0");
+    for (int w = 0; w < 8; w++) begin
+      entry_busy[32 * w +: 32] = rand32(0);
+      entry_idle[32 * w +: 32] = rand32(0);
+    end
+    timed_entry_write(5, 8'h7A, entry_idle, idle_time);
+    if (idle_time < 0) return;
+    note($sformatf("stall: WRITE_ENTRY to slice 5 answered in %0d core cycles", idle_time));
+    timed_entry_write(0, 8'h7A, entry_busy, busy_time);
+    if (busy_time < 0) return;
+    note($sformatf("stall: WRITE_ENTRY to slice 0 answered in %0d core cycles", busy_time));
+    if (busy_time > idle_time + 2)
+      fail($sformatf("WRITE_ENTRY to slice 0 answered in %0d core cycles, more than one clk_axi cycle after slice 5 (%0d)",
+                     busy_time, idle_time));
+    reg_read(REG_REJECTS, value);
+    if (value == rejects_before) fail("slice 0 stopped reading beats again during the table accesses");
+
+    // Release the output, then read the written entries back
+    note("stall: output released, every record of the packet, then entry 7A read back");
+    sink_mode = SINK_HIGH;
+    drain(10000);
+    for (int lane = 0; lane < 8; lane++) expect_entry(0, 8'h7A, lane, entry_busy);
+    expect_entry(5, 8'h7A, 6, entry_idle);
+
+    // The clear reaches byte value FF last, so slice 0 reads the held beat again through nearly
+    // all of it. Beats read after that match nothing, so the packet's records must be those of its
+    // first beats, with none missing before the last that comes out.
+    note("stall: CLEAR_TABLES with out_ready low and slice 0 reading a beat again");
+    set = stall_set(8'hFF, 1);
+    load_patterns(set, 0);
+    use_patterns(set);
+    group_records[1] = 0;
+    records_after_skip = 0;
+    send_stall_packet(8'hFF);
+    wait_cycles(400);
+
+    // Take the clear as an entry change of slice 0, so that the scoreboard holds the packet's
+    // matches optional until the clear ends and absent after it
+    update_clear_request[0] = cycle;
+    reg_write(REG_COMMAND, command_word(OP_CLEAR_TABLES, 0, 0));
+    reg_read(REG_REJECTS, value);
+    rejects_before = value;
+    time_clear(last_write, shortest, longest);
+    update_entry_response[0] = cycle;
+    for (int s = 0; s < 8; s++)
+      for (int v = 0; v < 256; v++) table_shadow[s][v] = '1;
+    if (longest < 0) return;
+    note($sformatf("stall: CLEAR_TABLES took %0d to %0d core cycles", shortest, longest));
+    if (shortest > 1550) fail($sformatf("CLEAR_TABLES took %0d to %0d core cycles, more than 1,550", shortest, longest));
+    check_clear_time(shortest, longest);
+    reg_read(REG_REJECTS, value);
+    if (value == rejects_before) fail("slice 0 read no beat again during the clear");
+
+    // Release the output and check that the records are a prefix of the packet's
+    sink_mode = SINK_HIGH;
+    drain(10000);
+    note($sformatf("stall: %0d of the packet's 3,840 matches came out before the clear reached FF", group_records[1]));
+    if (group_records[1] == 0) fail("no match of the packet came out, so M was empty during the clear");
+    if (records_after_skip != 0)
+      fail($sformatf("%0d records of the packet came out after a missing one", records_after_skip));
+    update_window_reset();
+    expect_counters();
+    disable_scan();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Changing patterns during traffic, with the safe procedure
 
   function automatic void update_window_reset();
@@ -3545,6 +3730,7 @@ module pme_tb;
       "dr7_core_reset":     test_dr7();
       "dr6_reset_access":   test_dr6();
       "axi_reset":          test_axi_reset();
+      "table_stall":        test_table_stall();
       "random":             test_random();
       default:              fail($sformatf("unknown test %s", name));
     endcase
