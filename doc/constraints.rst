@@ -132,14 +132,22 @@ and 16 ps of hold at SS on the layout of bdeb201. The top's own derate covers
 the views' clock-to-output arcs.
 
 In the shift mode every slice port has 4,000 ps (40% of 10 ns) outside, as
-at the top.
+at the top. The slice's timing views are written without the functional
+mode's case analysis on ``scan_en`` and its false path from ``scan_in``, so
+they carry setup and hold arcs on every scan input, and the top's shift mode
+times ``scan_en`` and ``scan_in`` from the top's ports to the slices' scan
+flops and clock gates with the top's budget.
 
 Exceptions
 ----------
 
 The design has no multicycle paths. The exceptions are a case analysis on
-``scan_en`` in each mode and one false path of the setup check from the scan
-inputs in the functional mode, at each level from every scan input.
+``scan_en`` in the functional mode, one false path of the setup check from
+the scan inputs into ``clk_core`` in the functional mode at each level, and
+at the top a bound on the scan input paths into ``clk_axi`` in that mode.
+The shift mode leaves ``scan_en`` free, so it times the chains, and
+``scan_en`` to every scan flop and clock gate, with 4,000 ps outside the
+port.
 
 .. list-table::
    :header-rows: 1
@@ -151,10 +159,6 @@ inputs in the functional mode, at each level from every scan input.
      - ``scan_en`` = 0
      - The shift path is timed in the shift mode, and the capture after a
        shift is the functional path.
-   * - ``shift``
-     - ``scan_en`` = 1
-     - The shift mode times the chains alone, and the functional mode times the
-       capture.
    * - ``func``, slice
      - no setup check from ``scan_in[0]`` to ``scan_in[7]``
      - With ``scan_en`` at 0 every scan flop takes its functional input, so no
@@ -166,22 +170,29 @@ inputs in the functional mode, at each level from every scan input.
        (``scan_in[4]`` to ``beat_q[80]``, +0.27 ps in signoff-pme_slice-05),
        and the swaps to SLVT that it had asked for are no longer made.
    * - ``func``, top
-     - no setup check from any ``scan_in``
+     - no setup check from any ``scan_in`` into ``clk_core``
      - With ``scan_en`` at 0 every scan flop takes its functional input, so no
        scan input reaches a register's output in this mode. The equivalence
        check of each level (sign-off's equiv, which holds ``scan_en`` at 0)
        proves it: the netlist matches an RTL in which the slices never read
        ``scan_in`` and the top only wires it to them and to its own chains,
        which layout adds. The scan inputs' setup is timed in the shift mode,
-       and their hold in both modes. The crossing check takes them as
-       asynchronous in this mode, and the top's sign-off configuration lists
-       them as static there. The inputs to the east slices had missed the
-       setup check at the slice's pins on the router's timing views, which
+       and their hold in both modes. The inputs to the east slices had missed
+       the setup check at the slice's pins on the router's timing views, which
        asked for the data about 100 ps earlier than the slice's own clock tree
        and path do (run records pnr-top-06 and pnr-top-07). The top's own
        chains kept their check until pnr-top-11, and ``scan_in[71]``, which
        enters the ``clk_axi`` chain, was then the top's worst setup path at
        sign-off (+10.5 ps in signoff-pme_top-06-partial).
+   * - ``func``, top
+     - ``set_max_delay 1882 -ignore_clock_latency`` from every ``scan_in``
+       into ``clk_axi``
+     - Only ``scan_in[71]`` reaches ``clk_axi`` flops, those of chain 71. A
+       path that crosses from ``clk_core`` into ``clk_axi`` must keep a bound,
+       and a setup false path takes it away (signoff-pme_top-07 failed its
+       crossing check so). The input is never read in this mode, as above, so
+       the bound is one ``clk_axi`` period from the port. A bound of 941 ps
+       read -269.9 ps after the tree stage.
 
 The sign-off compares the scan flops, which are added during layout, in the
 functional mode with ``scan_en`` held at 0.

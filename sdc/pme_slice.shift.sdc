@@ -10,9 +10,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold scan shift on. This mode times the chains from scan_in to scan_out, and the functional
-# mode times the capture.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free
+# This mode times the chains from scan_in to scan_out and scan_en to every scan flop and clock
+# gate, which must settle between the last shift edge and the capture edge. The functional mode
+# times the capture at speed.
 
 # Derate cells and wires
 set_timing_derate -early -cell_delay 0.95

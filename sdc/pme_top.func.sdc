@@ -83,4 +83,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # matches the netlist against an RTL that never reads scan_in (the slices leave it unread, and the
 # top wires it to the slices and to its own chains, which layout adds). These inputs' setup is
 # timed in the shift mode and their hold stays timed here.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks clk_core]
+
+# Scan input of the clk_axi chain
+# Its paths cross into clk_axi, and a crossing keeps a bound, so the false path above stops at
+# clk_core and these take one clk_axi period from the port instead. The bound is loose on
+# purpose, because the input is never read in this mode (see above).
+set_max_delay 1882 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_axi]

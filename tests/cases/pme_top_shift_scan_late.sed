@@ -1,0 +1,2 @@
+# Let scan_en and the scan inputs change 9.9 ns after the shift edge
+s/^set core_inputs \[get_ports -filter "direction == input" {rst_core_n in_\* out_\* scan_en scan_in\[\*\]}\]$/set core_inputs [get_ports -filter "direction == input" {rst_core_n in_* out_*}]\nset_input_delay {*}[at_mean_arrival clk_core] -max 9900 [get_ports {scan_en scan_in[*]}]\nset_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_en scan_in[*]}]/
