@@ -157,11 +157,14 @@ flat-timing: $(if $(filter placed,$(CHECK_STAGE)),flat-parasitics)
 	if [ $$failed -ne 0 ]; then echo "$@: FAILED, see $(CHECK_LOGS)/flat_*.log"; exit 1; fi; \
 	echo "$@: passed"
 
-# The functional constraints with the core period cut in half must fail setup at the slow corner.
-# The session runs as a development run, so that only slack can fail it.
+# The functional constraints with the core period cut in half must fail setup at the slow corner,
+# and the shift constraints with the scan ports 9.9 ns late must fail setup from scan_en. The
+# sessions run as development runs, so that only slack can fail them.
 flat-timing-selftest: FLAT_TIMING_DEV = 1
 FLAT_SELFTEST_SDC := $(FLAT_DIR)/selftest/pme_top.func.sdc
 FLAT_SELFTEST_LOG := $(CHECK_LOGS)/flat_selftest.log
+FLAT_SELFTEST_SHIFT_SDC := $(FLAT_DIR)/selftest/pme_top.shift.sdc
+FLAT_SELFTEST_SHIFT_LOG := $(CHECK_LOGS)/flat_selftest_shift.log
 
 flat-timing-selftest: $(if $(filter placed,$(CHECK_STAGE)),flat-parasitics)
 	@mkdir -p $(dir $(FLAT_SELFTEST_SDC)) $(CHECK_LOGS); \
@@ -176,6 +179,18 @@ flat-timing-selftest: $(if $(filter placed,$(CHECK_STAGE)),flat-parasitics)
 	  echo "$@: passed, setup failed at $$wns ps with the halved period"; \
 	else \
 	  echo "$@: FAILED, status $$status and WNS '$$wns' with the halved period, see $(FLAT_SELFTEST_LOG)"; exit 1; \
+	fi; \
+	sed -f tests/cases/pme_top_shift_scan_late.sed sdc/pme_top.shift.sdc > $(FLAT_SELFTEST_SHIFT_SDC); \
+	if cmp -s sdc/pme_top.shift.sdc $(FLAT_SELFTEST_SHIFT_SDC); then \
+	  echo "$@: FAILED, tests/cases/pme_top_shift_scan_late.sed changed nothing"; exit 1; \
+	fi; \
+	$(call flat_session,shift,slow,$(FLAT_SELFTEST_SHIFT_SDC),$(FLAT_SELFTEST_SHIFT_LOG),$(FLAT_DIR)/selftest/reports); \
+	scan=$$(awk '$$2 == "flat_shift_slow_scan_en_setup_slack_ps" { print $$3 }' $(FLAT_SELFTEST_SHIFT_LOG)); \
+	if [ $$status -eq 1 ] && grep -q '^flat: FAIL shift slow setup slack' $(FLAT_SELFTEST_SHIFT_LOG) \
+	   && awk -v slack="$$scan" 'BEGIN { exit !(slack != "" && slack < 0) }'; then \
+	  echo "$@: passed, scan_en setup failed at $$scan ps with the scan ports 9.9 ns late"; \
+	else \
+	  echo "$@: FAILED, status $$status and scan_en slack '$$scan' with late scan ports, see $(FLAT_SELFTEST_SHIFT_LOG)"; exit 1; \
 	fi
 
 # ==== Figures into runs/own_checks.csv ====
