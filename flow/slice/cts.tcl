@@ -130,9 +130,12 @@ foreach macro [get_cells -filter "ref_name == $kit_ram_master" *] {
 detailed_placement
 
 # Time against the built tree: the port budgets follow its latency
+# The constraints are read on the estimated wires, so that the budgets count from the mean
+# arrival with wires, and the wires are estimated again for the loads that they set.
 set ::clock_tree_built 1
-read_sdc $func_sdc
 kit_set_wire_rc
+estimate_parasitics -placement
+read_sdc $func_sdc
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.txt
 

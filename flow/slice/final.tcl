@@ -31,6 +31,13 @@ write_spef $final_dir/routed.spef
 foreach corner $repair_corners {
   read_spef -corner $corner $final_dir/routed.spef
 }
+
+# Read the constraints again on the extracted wires, so that the port budgets count from the
+# mean that sign-off finds, then the wires again for the loads that the constraints set
+read_sdc $func_sdc
+foreach corner $repair_corners {
+  read_spef -corner $corner $final_dir/routed.spef
+}
 puts [format "final: setup %.1f ps before the swap" [sta::worst_slack -max]]
 vt_speedup 0.0 3
 puts [format "final: setup %.1f ps after the swap" [sta::worst_slack -max]]
@@ -58,6 +65,10 @@ puts "final: written $final_dir/$design.def"
 # extraction rules, so one SPEF serves both.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $final_dir/$design.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $final_dir/$design.spef
+}
+read_sdc $func_sdc
 foreach corner $repair_corners {
   read_spef -corner $corner $final_dir/$design.spef
 }

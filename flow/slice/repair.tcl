@@ -36,6 +36,16 @@ write_spef $repair_dir/routed.spef
 foreach corner $repair_corners {
   read_spef -corner $corner $repair_dir/routed.spef
 }
+
+# Read the constraints again on the extracted wires
+# The port budgets count from the register whose clock arrives nearest the mean when the
+# constraints are read. Read before any wires, that register sat 50 ps ahead of the mean that
+# sign-off finds on the same layout (runs/pnr-slice-09). The wires are read again after it,
+# since a load set in the constraints is timed wrongly until then.
+read_sdc $func_sdc
+foreach corner $repair_corners {
+  read_spef -corner $corner $repair_dir/routed.spef
+}
 repair_slack "routed"
 
 # Swap SLVT cells back to LVT where the extracted paths have room

@@ -35,7 +35,10 @@ balance_slices
 balance_domains
 
 # Take the port budgets from the trees
+# The constraints are read on the estimated wires, so that the budgets count from the mean
+# arrival with wires, and the wires are estimated again for the loads that they set.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(TOP_SDC)
 top_crossing_margin
 estimate_parasitics -placement

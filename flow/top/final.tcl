@@ -136,6 +136,14 @@ write_spef $out_dir/final/routed.spef
 foreach corner $top_corners {
     read_spef -corner $corner $out_dir/final/routed.spef
 }
+
+# Read the constraints again on the extracted wires, so that the port budgets count from the
+# mean clock arrival that sign-off finds, then the wires again for the loads that they set
+read_sdc $::env(TOP_SDC)
+top_crossing_margin
+foreach corner $top_corners {
+    read_spef -corner $corner $out_dir/final/routed.spef
+}
 puts [format "final: setup %.1f ps, hold %.1f ps before the swap" [worst_slack -max] [worst_slack -min]]
 vt_speedup_margin $top_setup_margin 5.0
 puts [format "final: setup %.1f ps, hold %.1f ps after the swap" [worst_slack -max] [worst_slack -min]]
@@ -161,6 +169,11 @@ top_crossing_margin 0 0
 kit_via_resistance $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final/pme_top.spef
+foreach corner $top_corners {
+    read_spef -corner $corner $out_dir/final/pme_top.spef
+}
+read_sdc $::env(TOP_SDC)
+top_crossing_margin 0 0
 foreach corner $top_corners {
     read_spef -corner $corner $out_dir/final/pme_top.spef
 }

@@ -56,7 +56,14 @@ step_time "detailed route" $start
 kit_via_resistance $platform/setRC.tcl
 set held_nets [get_nets -of_objects [get_pins -of_objects [get_cells {*_feed* broadcast_*}]]]
 unset_dont_touch $held_nets
+
+# Keep 10 ps more hold on the crossings from clk_axi into clk_core in this repair
+# Sign-off's extractor reads the far ends of the long clk_core branches later than the router's,
+# so the crossing's hold read 3.9 ps at sign-off where the router kept 14 ps and 5 ps more
+# (runs/pnr-top-12); the ECO stage measured the same gap at 19.7 ps (runs/eco-top-01).
+top_crossing_margin 15.0 10.0
 tool_hook routed_repair $platform/rcx_patterns.rules
+top_crossing_margin
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {*_feed* broadcast_*}]]]
 
 # Save

@@ -4,8 +4,8 @@
 set summary [open $out_dir/reports/${stage}_summary.rpt w]
 foreach corner $top_corners {
     foreach clock {clk_core clk_axi} {
-        set setup [find_timing_paths -path_delay max -to [get_clocks $clock] -scene $corner -group_path_count 1]
-        set hold [find_timing_paths -path_delay min -to [get_clocks $clock] -scene $corner -group_path_count 1]
+        set setup [lindex [find_timing_paths -path_delay max -to [get_clocks $clock] -scene $corner -sort_by_slack -group_path_count 1] 0]
+        set hold [lindex [find_timing_paths -path_delay min -to [get_clocks $clock] -scene $corner -sort_by_slack -group_path_count 1] 0]
         set failing [llength [find_timing_paths -path_delay max -to [get_clocks $clock] -scene $corner \
             -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
         puts $summary [format "%-6s %-9s setup %8.1f ps  hold %8.1f ps  failing setup ends %d" $corner $clock \

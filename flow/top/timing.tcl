@@ -45,8 +45,8 @@ proc put_rows {file rows} {
 # Summarise setup and hold by clock
 set summary [open $report_dir/place_summary.rpt w]
 foreach clock {clk_core clk_axi} {
-    set setup [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1]
-    set hold [find_timing_paths -path_delay min -to [get_clocks $clock] -group_path_count 1]
+    set setup [lindex [find_timing_paths -path_delay max -to [get_clocks $clock] -sort_by_slack -group_path_count 1] 0]
+    set hold [lindex [find_timing_paths -path_delay min -to [get_clocks $clock] -sort_by_slack -group_path_count 1] 0]
     set failing [llength [find_timing_paths -path_delay max -to [get_clocks $clock] -slack_max 0 \
         -group_path_count 100000 -endpoint_path_count 1]]
     puts $summary [format "%-9s setup %8.1f ps  hold %8.1f ps  failing endpoints %d" $clock \
@@ -84,10 +84,10 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pme_slice" *]]
     set name [get_full_name $pin]
     if {[string match */clk_core $name]} continue
     if {[get_property $pin direction] eq "input"} {
-        set path [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+        set path [find_timing_paths -path_delay max -to $pin -sort_by_slack -group_path_count 1]
         set kind in
     } else {
-        set path [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+        set path [find_timing_paths -path_delay max -through $pin -sort_by_slack -group_path_count 1]
         set kind out
     }
     if {[llength $path] == 0} continue

@@ -72,7 +72,7 @@ proc input_slacks {arc_clocks} {
     dict for {name clocks} $arc_clocks {
         foreach clock $clocks {
             foreach {check delay} {setup max hold min} {
-                set path [find_timing_paths -from [get_ports $name] -to [get_clocks $clock] -path_delay $delay]
+                set path [lindex [find_timing_paths -from [get_ports $name] -to [get_clocks $clock] -path_delay $delay -sort_by_slack] 0]
                 if {$path ne ""} {
                     dict set slacks $name $clock $check [get_property $path slack]
                 }
