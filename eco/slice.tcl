@@ -15,9 +15,10 @@ file mkdir $reports $final_dir
 set stage_start [clock seconds]
 
 # Setup slack that the ECO's repairs aim to keep
-# Sign-off read the frozen slice 9 ps better than the router's final timing (+24.2 against
-# +14.9 ps, signoff-pme_slice-06), so 10 ps here is ample for the sign-off's limit of zero.
-set setup_margin 10
+# Sign-off read the ECO'd slice of pnr-slice-09 5 ps worse than the router did on the encoder's
+# clear path (+4.3 against +9.3 ps with 10 ps here, runs/eco-slice-02), under the ECO's own
+# goal of 5 ps, so the repairs aim at 15 ps.
+set setup_margin 15
 
 # Load the frozen slice on the updated kit
 # The kit folder that kit.tcl names is the derived kit, so its Liberty lacks the banned cells and
@@ -43,6 +44,13 @@ write_spef $build_dir/eco_before.spef
 foreach corner $repair_corners {
   read_spef -corner $corner $build_dir/eco_before.spef
 }
+
+# Read the constraints again on the extracted wires, so that the port budgets count from the
+# mean clock arrival that sign-off finds, then the wires again for the loads that they set
+read_sdc $func_sdc
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/eco_before.spef
+}
 eco_report before
 
 # Repair setup, hold, slew and load on the extracted wires, routing the touched nets each round
@@ -65,13 +73,16 @@ tool_hook routed_repair
 foreach net $kept_nets {
   $net setDoNotTouch 1
 }
-read_sdc $func_sdc
 
 # Speed the LVT data cells of paths under the margin
 # Same footprint and pins, so the routes stand. Registers stay LVT, since the update bans the
 # SLVT ones.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/eco_repaired.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/eco_repaired.spef
+}
+read_sdc $func_sdc
 foreach corner $repair_corners {
   read_spef -corner $corner $build_dir/eco_repaired.spef
 }

@@ -36,6 +36,13 @@ eco_route_moved $swaps $out_dir/reports/eco_swap_drc.rpt {-bottom_routing_layer 
 # Time the frozen layout on the updated kit
 kit_via_resistance $platform/setRC.tcl
 eco_router_parasitics eco_before $top_corners
+
+# Read the constraints again on the extracted wires, so that the port budgets count from the
+# mean clock arrival that sign-off finds, then the wires again for the loads that they set
+read_sdc $::env(TOP_SDC)
+foreach corner $top_corners {
+    read_spef -corner $corner $out_dir/eco_before.spef
+}
 eco_report before
 
 # Time the crossings with the layout's extra uncertainty from here on
@@ -105,6 +112,18 @@ top_crossing_margin 0 0
 eco_report "repaired, sign-off's extraction"
 vt_speedup_margin 7.0 5.0
 eco_report "swapped, sign-off's extraction"
+
+# Widen and space the long runs that sign-off reads near the slew limit
+# Each of the 18 misses of eco-top-02 lay at the far end of a run of about 195 um over a slice,
+# between two BUFx16f repeaters, where no repeater fits and no stronger driver exists. Twice the
+# M7 width halves such a run's resistance, and three times the spacing cuts the coupling that
+# sign-off's extraction puts at its far end.
+set widened [eco_widen_nets [eco_slew_nets 290.0] $out_dir/reports/eco_widen_drc.rpt \
+  {-bottom_routing_layer M2 -top_routing_layer M7}]
+if {$widened > 0} {
+  eco_signoff_parasitics eco_widened_signoff $top_corners
+  eco_report "widened, sign-off's extraction"
+}
 
 # Fill, and check that no banned cell is left
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
