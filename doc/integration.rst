@@ -6,11 +6,11 @@ kit and timed from SS (0.63 V, 100 C) to FF. The block holds the payload
 path, the merge and the register port in a band along its south edge, and
 eight copies of the hardened slice ``pme_slice`` above it, each with 16
 ``fakeram_256x128`` macros. Unless a figure names another run, it belongs
-to the layouts that ``make`` builds from commit 8c5bb4d on, the slice of
-run record pnr-slice-08 and the top of pnr-top-11. Figures measured on
-pnr-top-10 hold for pnr-top-11 where they concern the outline, pins, grid
-and slice places, which did not change between the two. Run records are in
-``runs/``.
+to the layouts that ``make`` builds from commit 41152aa on, the slice of
+run record pnr-slice-09 and the top of pnr-top-12. Figures measured on
+pnr-top-10 hold for pnr-top-12 where they concern the outline, the pins
+and the slice places, which did not change between the two. Run records
+are in ``runs/``.
 
 Floorplan
 ---------
@@ -31,16 +31,16 @@ Floorplan
      - (1.080, 1.080) to (806.328, 644.760) um
      - ``flow/top/floorplan.tcl``, the DEF of pnr-top-10
    * - ``pme_slice``
-     - 259.524 x 191.160 um
-     - 259.524 x 190.080 um, 704 rows
-     - floorplan report and LEF abstract of pnr-slice-08
+     - 259.416 x 191.160 um
+     - 259.416 x 190.080 um, 704 rows
+     - floorplan report and LEF abstract of pnr-slice-09
 
 The slices stand in three columns and three rows. Each is placed unrotated
 (R0) with its pins to the south, and is fixed. The column pitch is
 271.296 um and the row pitch is 203.040 um (``flow/top/slices.tcl``). This
-leaves channels of 11.772 um between the columns and 11.880 um between the
-rows. The band takes the south 45.090 um of the die. The margins are
-2.592 um on the west, 2.702 um on the east and 3.598 um on the north.
+leaves channels of 11.880 um between the columns and between the rows. The
+band takes the south 45.090 um of the die. The margins are 2.592 um on the
+west, 2.810 um on the east and 3.598 um on the north.
 
 .. list-table::
    :header-rows: 1
@@ -162,10 +162,10 @@ pnr-top-10.
 
 A slice has its 448 signal pins on its south edge on M5. Each pin is
 0.024 x 0.48 um, and the pins stand about 0.572 um apart
-(``flow/slice/pins.tcl``, LEF abstract of pnr-slice-08). The scan ports of
+(``flow/slice/pins.tcl``, LEF abstract of pnr-slice-09). The scan ports of
 its eight chains stand at the west end, facing the top's scan pins.
 ``rst_core_n``, ``clk_core`` and ``scan_en`` stand in the middle, at
-x = 138.636 to 139.788 um. Its supply pins are M6 straps of 0.288 um
+x = 138.576 to 139.704 um. Its supply pins are M6 straps of 0.288 um
 across its full width, a VDD and VSS pair every 10.8 um.
 
 Supply and bumps
@@ -229,8 +229,8 @@ The static drop limit of 3% on each rail is shared as 1% inside a slice and
 2% from the bumps to the slice pins. The top's analysis takes each slice at
 the power of the slice's own sign-off, 111.4 mW with 103.8 mW in its macros
 (signoff-pme_slice-05). The whole block is taken at 900.8 mW
-(signoff-pme_top-05). The slice of pnr-slice-08 draws 111.4 mW as well
-(signoff-pme_slice-07).
+(signoff-pme_top-05). The slice of pnr-slice-09 draws 111.2 mW, of which
+103.8 mW is in its macros (signoff-pme_slice-08).
 
 .. list-table::
    :header-rows: 1
@@ -242,16 +242,16 @@ the power of the slice's own sign-off, 111.4 mW with 103.8 mW in its macros
      - Run
    * - Slice, pins to cells
      - 1%
-     - 0.620%
-     - 0.599%
-     - signoff-pme_slice-07 on pnr-slice-08
+     - 0.635%
+     - 0.617%
+     - signoff-pme_slice-08 on pnr-slice-09
    * - Top, bumps to slice pins
      - 2%
      - 1.64%
      - 1.71%
      - signoff-pme_top-07 on pnr-top-11
 
-Together the two levels drop 2.26% on VDD and 2.31% on VSS, within the 3%
+Together the two levels drop 2.28% on VDD and 2.33% on VSS, within the 3%
 of each rail. The grid of pnr-top-11 is that of pnr-top-09, because
 ``flow/top/pdn.tcl`` did not change between them, and its drop is the same
 to the hundredth of a percent.
@@ -345,8 +345,8 @@ Inside the block the ``clk_axi`` tree reaches its registers 9.7 ps (SS) and
 20.0 ps (FF) before the ``clk_core`` registers' mean on pnr-top-11. That
 phase is timed inside the block and asks nothing of you. Sign-off measured
 29.8 ps of clock skew at the top (signoff-pme_top-07). A slice's own tree
-adds 284.1 ps at SS, 213.5 ps at TT and 173.7 ps at FF from its clock pin
-(signoff-pme_slice-07).
+adds 291.1 ps at SS, 223.2 ps at TT and 184.9 ps at FF from its clock pin
+(signoff-pme_slice-08).
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock port (the Tiznit-PME timing constraints, section Top
@@ -389,10 +389,10 @@ Scan
 The block has full scan in 72 chains. Scan insertion swaps each flop for its
 scan twin and adds no lockup latch. Because each scan flop inverts, a chain
 of odd length returns the complement of what it was given. The scan-shift
-check on the final netlists of pnr-slice-08 and pnr-top-11 passed every
-chain and shifted all 38,265 scan flops (``runs/own_checks.csv``, run
-2026-12-21T14:18Z), and so did the check on the ECO'd netlists (run
-2026-12-21T14:36Z).
+check on the final netlists of pnr-slice-09 and pnr-top-12 passed every
+chain and shifted all 38,281 scan flops (``runs/own_checks.csv``, run
+2026-12-22T04:53Z). It has not been run on the ECO'd slice of
+eco-slice-02.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +405,7 @@ chain and shifted all 38,265 scan flops (``runs/own_checks.csv``, run
    * - 0 to 63
      - Chain ``8s+c`` is chain ``c`` of slice ``s``
      - ``clk_core``
-     - 545 for even ``c``, 546 for odd ``c``
+     - 545 for ``c`` = 0 and 4, 546 for the others
      - Complement for 545, pattern for 546
    * - 64 to 70
      - Top
@@ -430,17 +430,23 @@ A load takes 546 shift cycles, 5.46 us at 100 MHz.
    * - ``func``
      - 0, by case analysis
      - The functional paths, which include the capture after a shift. No
-       setup check starts at a scan input, but the scan inputs' hold is
-       timed
+       setup check runs from a scan input into ``clk_core``, and at the top
+       the paths from ``scan_in`` into ``clk_axi`` are bounded to one
+       ``clk_axi`` period (1,882 ps). The scan inputs' hold is timed
    * - ``shift``
-     - 1, by case analysis
-     - The chains from ``scan_in`` to ``scan_out``, with 4,000 ps outside
-       every port
+     - Free
+     - The chains from ``scan_in`` to ``scan_out``, and ``scan_en`` to every
+       scan flop and clock gate, with 4,000 ps outside every port
 
 ``scan_en`` is also the test enable of the clock gates, which pass the clock
-while it is high. Both modes hold it constant, so no path from ``scan_en``
-itself is timed at either level. Your test timing must let it settle
-between the last shift edge and the capture edge.
+while it is high. It must settle between the last shift edge and the
+capture edge. With 4,000 ps outside the port, the flat check's worst setup
+from ``scan_en`` is +3,484.2 ps at SS, into
+``u_slice4/u_match.flag_multi[3]`` (own check of 2026-12-22T04:53Z). The
+slice's own sign-off reads 4.63 ns of slack from its ``scan_en`` pin
+(signoff-pme_slice-08). Your test timing must therefore bring ``scan_en``
+to the top's port at least 10,000 - 4,000 - 3,484 = about 2,520 ps before
+the capture edge.
 
 Hand-off
 --------
@@ -547,23 +553,32 @@ The timing views leave out these parts of each level:
 - The derate inside the level. OpenSTA's model leaves
   ``set_timing_derate`` out of its setup and hold arcs. Each views session
   therefore measures what the 5% derate (and the macros' 10%) takes from
-  each input's paths and adds it to that input's arcs, 12 to 17 ps in the
-  slice of pnr-slice-08. The clock-to-output arcs carry no derate. The
-  top's own 5% derate covers those of the slice's views, and you must keep
-  a 5% derate of your own when you time with the top's views.
+  each input's paths and adds it to that input's arcs, at most 66.3 ps at
+  SS in the slice of pnr-slice-09 (its views log). The
+  clock-to-output arcs carry no derate. The top's own 5% derate covers
+  those of the slice's views, and you must keep a 5% derate of your own
+  when you time with the top's views.
 - The driving cells. The views' constraints drop the
   ``set_driving_cell`` commands, the ``BUFx8_ASAP7_75t_L`` on the clock
   ports included, because the model would count the driver into each arc.
   The top's view constraints also drop the input delays, which the model
   sets for itself. Each arc then takes the real slew at its pin.
-- The shift mode. The views are written with ``scan_en`` at 0. The
-  ``scan_in`` pins carry hold arcs only, and ``scan_en`` has none. The
-  shift paths into the slices are timed only in flat timing.
 - The macros. ``fakeram_256x128`` has a typical view only, and each
   corner's view takes it with its delays derated by 10%.
 
+The slice's views carry setup and hold arcs on ``scan_en`` and
+``scan_in``, because their constraints also drop the functional mode's case
+analysis on ``scan_en`` and its setup false path from ``scan_in``. The top's
+sign-off times ``scan_en`` and ``scan_in`` into the slices in its shift mode
+through these arcs, and the flat check's shift mode also times the scan
+ports into the slices' flops. The top's own views keep the case analysis,
+so they are written with ``scan_en`` at 0.
+
 The slice's views also read the paths from the slices' outputs better than
-flat timing does (the Tiznit-PME specification, section Hold buffers).
+flat timing does (the Tiznit-PME specification, section Hold buffers). With
+the top's derate, the fast view puts ``progress_lane[0]`` 219.6 ps after the
+clock pin, where the flat netlist reaches it after 211.7 ps (pnr-top-12), so
+the top's hold repair sees that output about 8 ps later than it is.
 
 To check the block in your chip as its sign-off does, do both of these:
 
@@ -580,8 +595,7 @@ To check the block in your chip as its sign-off does, do both of these:
   ``u_slice7``, and time both modes at SS and FF with the SRAM derated by
   10%. Load one corner in each session, because several corners in one
   session mix the clock latencies (Own checks, section Flat timing). This
-  is the only timing of the derate inside the slices and of the shift paths
-  into them.
+  is the only timing of the derate inside the slices.
 
 These are the figures that your timing should reproduce:
 
@@ -589,29 +603,31 @@ These are the figures that your timing should reproduce:
    :header-rows: 1
 
    * - Check
-     - Slice, signoff-pme_slice-07
+     - Slice, signoff-pme_slice-08
      - Top, signoff-pme_top-07
-     - Flat, own check of 2026-12-21T14:18Z
+     - Flat, own check of 2026-12-22T04:53Z
    * - Setup, ``func``, SS
-     - +24.2 ps
+     - +16.0 ps
      - +27.2 ps
-     - +25.4 ps
+     - +21.4 ps
    * - Hold, ``func``, FF
-     - +4.2 ps
+     - +9.8 ps
      - +2.1 ps
-     - +7.6 ps (+13.3 ps at SS)
+     - -0.0 ps (+0.5 ps at SS)
    * - Setup, ``shift``, SS
-     - +5.56 ns
+     - +4.63 ns, from ``scan_en``
      - +5.02 ns
-     - +8.8 ns
+     - +3.48 ns, from ``scan_en``
    * - Slew at SS, limit 320 ps
-     - met
+     - 300.6 ps, met
      - 316.0 ps, met
      - not checked
 
 The flat check reads the router's SPEF of each level, and sign-off's own
-extraction reads the top's long nets slower (see the ECO results below), so
-the flat hold figure is the more optimistic one.
+extraction reads the top's long nets slower (see the ECO results below).
+The flat check's worst hold at FF, -0.0 ps from
+``u_slice1/u_fifo.progress_lane[0]`` to
+``u_merge.capture_progress_lane[3]``, is on the slice output above.
 
 Open items
 ----------
@@ -639,20 +655,27 @@ Open items
        ``u_registers.staging[219]``, a crossing into ``clk_core``)
      - +5 ps, first closure
      - signoff-pme_top-07
-   * - Slice hold at FF
-     - +4.2 ps (``u_match.entry_bit[2]`` to
-       ``u_config.lane_word[5][14]``), where the flow read +7.6 ps
+   * - Slice setup at SS
+     - +16.0 ps (``cfg_wdata[8]`` to ``cfg_wdata_in[8]``). The input paths
+       keep 25 to 37 ps of hold at FF, about one hold buffer more than
+       their check needs
+     - +20 ps, first closure
+     - signoff-pme_slice-08, pnr-slice-09
+   * - Flat hold at FF
+     - -0.0 ps (``u_slice1/u_fifo.progress_lane[0]`` to
+       ``u_merge.capture_progress_lane[3]``), see `Timing views`_
      - +5 ps, first closure
-     - signoff-pme_slice-07
+     - own check of 2026-12-22T04:53Z
    * - ECO'd top
      - Slew 353.5 ps on 17 pins, setup +1.0 ps, hold +0.66 ps at
        sign-off's slack and electrical checks
      - 320 ps, +5 ps, +3 ps
      - eco-top-01
    * - ECO sign-off
-     - Neither ECO configuration has run whole
+     - Neither ECO configuration has run whole. The ECO'd slice passes
+       sign-off's slack and electrical checks
      - SIGNOFF PASS
-     - eco-slice-01, eco-top-01
+     - eco-slice-02, eco-top-01
 
 Kit update
 ----------
@@ -762,43 +785,45 @@ hold at each level on top of the sign-off's own limits.
 ECO results
 -----------
 
-``make eco`` runs the ECO on the layouts that ``make`` builds (the slice of
-pnr-slice-08 and the top of pnr-top-11) and writes each level to
-``build/eco/``. Neither level held a banned cell, so no cell was replaced,
-and the whole cost was the raised capacitance.
+``make eco`` runs the ECO on the layouts that ``make`` builds and writes
+each level to ``build/eco/``. The slice's figures below are those of
+eco-slice-02 on pnr-slice-09, and the top's those of eco-top-01 on
+pnr-top-11. Neither level held a banned cell, so no cell was replaced, and
+the whole cost was the raised capacitance. The slice's repairs aim at 15 ps
+of setup, because sign-off reads the ECO'd slice about 5 ps under the
+router.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slice, eco-slice-01
+     - Slice, eco-slice-02
      - Top, eco-top-01
    * - Setup at SS before the ECO, router
-     - -26.8 ps on 66 ends
+     - -17.3 ps on 14 ends
      - -21.1 ps on 3 ends
    * - Setup at SS after the ECO, router
-     - +6.5 ps
+     - +9.8 ps
      - +12.5 ps
    * - Setup at SS after the ECO, sign-off's slack check
-     - +11.8 ps
+     - +8.5 ps (``u_match.clear_low[2]`` to ``u_match.clear_high[7]``)
      - +1.0 ps (``u_registers.cfg_wdata[17]`` to ``u_slice6``)
    * - Hold at FF after the ECO, sign-off's slack check
-     - +3.9 ps
+     - +9.9 ps
      - +0.66 ps (``u_axi_slave.request_wdata[28]`` to
        ``u_registers.staging[124]``)
    * - Slew at SS, limit 320 ps, sign-off's electrical check
-     - met
+     - 318.7 ps, met
      - 353.5 ps at ``load_slew1740/A``, 17 pins over
    * - Cells added, resized, swapped to SLVT
-     - 125, 542, 498
+     - 105, 531, 460
      - 20, 21, 12
    * - SLVT share, banned cells
-     - 18.6%, none of 54
+     - not measured, none of 54
      - 16.3%, none of 54
 
-Flat timing across the ECO'd levels on the derived kit reads setup +6.5 ps
-at SS and hold +7.3 ps at FF, and every scan chain of both levels shifts
-its pattern (own checks of 2026-12-21T14:36Z).
+Flat timing and the scan-shift check have not been run on the ECO'd slice
+of eco-slice-02.
 
 The ECO'd top does not pass yet. Sign-off's extraction puts the coupling
 capacitance of a long straight wire at one end of a single resistor, where

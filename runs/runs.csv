@@ -57,3 +57,8 @@ pnr-slice-08,2026-12-21T13:05Z,pme_slice,final,14.9,0,7.6,,,5147.4,41015,6870b48
 pnr-top-11,2026-12-21T13:46Z,pme_top,final,26.4,0,14.1,,,3914.0,25433,6870b48,runs/pnr-top-11.rst
 eco-slice-01,2026-12-21T13:12Z,pme_slice,eco,6.5,0,7.3,,,,41140,6870b48,runs/eco-slice-01.rst
 eco-top-01,2026-12-21T14:17Z,pme_top,eco,12.5,0,14.1,,,3915.9,25453,63c4e58,runs/eco-top-01.rst
+pnr-slice-09,2026-12-22T03:02Z,pme_slice,final,8.1,0,6.6,,,5341.2,42983,457657f,runs/pnr-slice-09.rst
+pnr-top-12,2026-12-22T03:24Z,pme_top,final,27.5,0,7.3,,,4035.7,26437,457657f,runs/pnr-top-12.rst
+pnr-top-12,2026-12-22T04:23Z,pme_top,final,26.5,0,7.4,,,4037.3,26450,457657f,runs/pnr-top-12.rst
+eco-slice-02,2026-12-22T03:47Z,pme_slice,eco,9.8,0,4.4,,,,,41152aa,runs/eco-slice-02.rst
+eco-top-02,2026-12-22T04:46Z,pme_top,eco,11.5,0,14.1,,,,,41152aa,runs/eco-top-02.rst

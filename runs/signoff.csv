@@ -1,18 +1,18 @@
 name,figure,value
 pme_slice,bench_latency_cycles,14
 pme_slice,bench_payload_gbps,68.016
-pme_slice,cell_area_um2,5147.4
-pme_slice,core_area_um2,49330.3
-pme_slice,die_area_um2,49610.6
+pme_slice,cell_area_um2,5341.24
+pme_slice,core_area_um2,49309.8
+pme_slice,die_area_um2,49590
 pme_slice,excepted_endpoints,8
-pme_slice,exceptions,3
-pme_slice,hold_slack_ns,0.004225
+pme_slice,exceptions,2
+pme_slice,hold_slack_ns,0.009819
 pme_slice,period_ns,0.941
-pme_slice,power_mw,111.393
-pme_slice,setup_slack_ns,0.024213
-pme_slice,synth_cells,28618
-pme_slice,timed_endpoints,22078
-pme_slice,wire_length_um,935668
+pme_slice,power_mw,111.239
+pme_slice,setup_slack_ns,0.016022
+pme_slice,synth_cells,28570
+pme_slice,timed_endpoints,26481
+pme_slice,wire_length_um,874624
 pme_top,bench_latency_cycles,14
 pme_top,bench_payload_gbps,68.016
 pme_top,cell_area_um2,3914
