@@ -119,10 +119,14 @@ latencies. The SRAM macros are derated by 10% as in the slice's own
 constraints, since they have only a typical view. With extracted
 parasitics the clocks are propagated.
 
-Each session times register-to-register paths only. The port budgets count
-from the mean clock arrival at the registers, which in the flat netlist
-takes in the slices' registers and moves by about 100 ps, so the ports are
-left to the top's own sign-off, where that mean is the top's. Each session
+Each session times register-to-register paths, and the shift session also
+the paths from ``scan_en`` and ``scan_in`` into the slices' scan flops and
+clock gates, which the top's own sign-off sees only through the slices'
+views. The port budgets count from the mean clock arrival at the
+registers, which in the flat netlist takes in the slices' registers and
+moves by about 60 ps, so the other port paths are left to the top's own
+sign-off, where that mean is the top's. The shift session prints the worst
+setup and hold from ``scan_en`` and from ``scan_in``. Each session
 prints WNS and TNS for setup and hold, and fails on any negative slack. It
 also counts the drivers whose nets have no parasitics. An output that drives
 no load has no wire to extract and is counted apart. With extracted SPEF the
@@ -134,8 +138,8 @@ worst path of each side go to ``build/checks/flat/reports/``.
 The parasitics are the router's own. Sign-off's extraction puts the
 coupling of a long straight wire at one end and reads the top's longest
 nets slower (runs/eco-top-01), so the flat figures are optimistic on them.
-On pnr-top-11 flat timing reads hold +7.6 ps at FF where the top's own
-sign-off reads +2.1 ps on a crossing into ``clk_core``.
+On pnr-top-12 flat timing reads hold -0.0 ps at FF on a path from a slice
+into the merge where the top alone reads +7.5 ps (runs/pnr-top-12).
 
 A run without extracted SPEF never passes. At ``CHECK_STAGE=placed`` the
 check first estimates each level's parasitics from its placed DEF
@@ -150,7 +154,11 @@ placed netlists, so hold figures there mean little.
 The self-test ``flat-timing-selftest`` cuts the ``clk_core`` period in half
 in a copy of the functional constraints
 (``tests/cases/pme_top_half_period.sed``) and times it at SS. It passes only
-when setup fails with a WNS below -300 ps.
+when setup fails with a WNS below -300 ps. It then moves the scan ports'
+input delay to 9.9 ns in a copy of the shift constraints
+(``tests/cases/pme_top_shift_scan_late.sed``) and passes only when setup
+fails from ``scan_en``, as it did at -2,415.8 ps on pnr-top-12 (own check
+2026-12-22T04:53Z).
 
 Recording the figures
 ---------------------

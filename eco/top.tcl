@@ -105,25 +105,26 @@ source $top_dir/decap.tcl
 eco_router_parasitics eco_repaired $top_corners
 eco_report repaired
 
-# Speed the LVT data cells of paths under the ECO's setup goal on sign-off's reading
-# Same footprint and pins, so the routes stand.
-eco_signoff_parasitics eco_round2_signoff $top_corners
-top_crossing_margin 0 0
-eco_report "repaired, sign-off's extraction"
-vt_speedup_margin 7.0 5.0
-eco_report "swapped, sign-off's extraction"
-
 # Widen and space the long runs that sign-off reads near the slew limit
 # Each of the 18 misses of eco-top-02 lay at the far end of a run of about 195 um over a slice,
 # between two BUFx16f repeaters, where no repeater fits and no stronger driver exists. Twice the
 # M7 width halves such a run's resistance, and three times the spacing cuts the coupling that
 # sign-off's extraction puts at its far end.
+eco_signoff_parasitics eco_round2_signoff $top_corners
+top_crossing_margin 0 0
+eco_report "repaired, sign-off's extraction"
 set widened [eco_widen_nets [eco_slew_nets 290.0] $out_dir/reports/eco_widen_drc.rpt \
   {-bottom_routing_layer M2 -top_routing_layer M7}]
 if {$widened > 0} {
   eco_signoff_parasitics eco_widened_signoff $top_corners
   eco_report "widened, sign-off's extraction"
 }
+
+# Speed the LVT data cells of paths under the ECO's setup goal on sign-off's reading
+# Same footprint and pins, so the routes stand. A margin of 7 ps left sign-off at +4.6 ps on a
+# broadcast path into u_slice6, against the goal of 5 ps (runs/eco-top-02).
+vt_speedup_margin 10.0 5.0
+eco_report "swapped, sign-off's extraction"
 
 # Fill, and check that no banned cell is left
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
