@@ -361,15 +361,13 @@ contention. The bench measures the total (``FIGURE latency_cycles``).
 RTL freeze
 ----------
 
-The RTL is frozen at commit fd30a7c. The whole sign-offs of both levels,
-the flat timing across the hierarchy and the bench's runs for DR-1 to DR-7
-and DR-18 to DR-20 ran on it. The timing misses that remain lie in the
-layout (runs/pnr-slice-04, runs/pnr-top-05) and the mutant misses in the
-bench. From here an RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit. The die that the slices' 53% start utilization gives for the top is
-807.4 x 645.9 um (0.522 mm\ :sup:`2`), derived under Top outline below,
-and the engine's planned size is 358,655 instances, derived under Instances
+The RTL is frozen at commit 6d8b944. The bench's runs, the slice's whole
+sign-off (signoff-pme_slice-08), the top's (signoff-pme_top-09) and the
+layouts of pnr-slice-09 and pnr-top-12 ran on it. From here an RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit. The die that the slices' 53% start utilization gives for the
+top is 807.4 x 645.9 um (0.522 mm\ :sup:`2`), derived under Top outline
+below, and the engine's planned size is 358,655 instances, derived under Instances
 below.
 
 Sizes and margins

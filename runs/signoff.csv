@@ -15,15 +15,16 @@ pme_slice,timed_endpoints,26481
 pme_slice,wire_length_um,874624
 pme_top,bench_latency_cycles,14
 pme_top,bench_payload_gbps,68.016
-pme_top,cell_area_um2,3914
+pme_top,cell_area_um2,4037.33
 pme_top,core_area_um2,518322
 pme_top,die_area_um2,521529
 pme_top,excepted_endpoints,72
 pme_top,exceptions,3
-pme_top,hold_slack_ns,0.002128
+pme_top,hold_slack_ns,0.010979
+pme_top,max_delays_ns,1.882
 pme_top,period_ns,0.941
-pme_top,power_mw,900.316
-pme_top,setup_slack_ns,0.027249
-pme_top,synth_cells,13060
-pme_top,timed_endpoints,19548
-pme_top,wire_length_um,999592
+pme_top,power_mw,899.411
+pme_top,setup_slack_ns,0.023468
+pme_top,synth_cells,13064
+pme_top,timed_endpoints,22987
+pme_top,wire_length_um,1.00386e+06
