@@ -7,10 +7,8 @@ path, the merge and the register port in a band along its south edge, and
 eight copies of the hardened slice ``pme_slice`` above it, each with 16
 ``fakeram_256x128`` macros. Unless a figure names another run, it belongs
 to the layouts that ``make`` builds from commit 41152aa on, the slice of
-run record pnr-slice-09 and the top of pnr-top-12. Figures measured on
-pnr-top-10 hold for pnr-top-12 where they concern the outline, the pins
-and the slice places, which did not change between the two. Run records
-are in ``runs/``.
+run record pnr-slice-09 and the top of pnr-top-12. Run records are in
+``runs/``.
 
 Floorplan
 ---------
@@ -29,7 +27,7 @@ Floorplan
    * - ``pme_top``
      - 807.410 x 645.928 um (1.25:1)
      - (1.080, 1.080) to (806.328, 644.760) um
-     - ``flow/top/floorplan.tcl``, the DEF of pnr-top-10
+     - ``flow/top/floorplan.tcl``, the DEF of pnr-top-12
    * - ``pme_slice``
      - 259.416 x 191.160 um
      - 259.416 x 190.080 um, 704 rows
@@ -79,14 +77,15 @@ west, 2.810 um on the east and 3.598 um on the north.
 The top's synthesized cells are all fenced into the band, below
 y = 44.010 um. The channels hold only the repeaters that the repairs add
 (``flow/top/regions.tcl``). The northeast cell holds no slice. It is
-filled with decoupling cells around the keep-out, 143,252 of them on
-pnr-top-09 (the Tiznit-PME specification, section Instances).
+filled with decoupling cells around the keep-out (the Tiznit-PME
+specification, section Instances), 143,681 of them on pnr-top-12 (its final
+stage's log).
 
 The keep-out is reserved for the chip's sensor and process monitor. It
 takes 80 x 80 um in the northeast corner of the die, from (727.410, 565.928)
 to (807.410, 645.928) um. It holds a placement blockage and routing
 obstructions on M1 to M7 (``flow/top/keepout.tcl``, and the blockages of
-the DEF of pnr-top-10). Only the block's M8 and M9 supply straps cross it.
+the DEF of pnr-top-12). Only the block's M8 and M9 supply straps cross it.
 
 The top routes its signals on M2 to M7 and its clock trees on M4 to M7.
 The slice routes on M2 to M6, and its abstract obstructs M1 to M6 over its
@@ -103,7 +102,7 @@ edge on M4. The north and east edges have none. Each pin is 0.024 x
 edge and from south to north on the west edge. ``flow/top/pins.tcl`` places
 the pins relative to the middle of the south edge (x = 403.705 um), the
 band and the channels. The spans below are measured on the DEF of
-pnr-top-10.
+pnr-top-12.
 
 .. list-table::
    :header-rows: 1
@@ -193,15 +192,17 @@ grid carries it to the cells of the band and to the slices' M6 straps
    * - M7
      - Pairs of 0.544 um straps, VDD west and VSS east, 0.072 um apart. A
        pair stands every 5.652 um (a 48th of the column pitch), and one is
-       centred on the middle of each slice column. The pairs cover the die
-       except the keep-out and join the rails and the slices' M6 through
-       via arrays at a 78 nm cut pitch
+       centred on the middle of each slice column, at x = 132.300, 403.596
+       and 674.892 um. The pairs cover the die except the keep-out and join
+       the rails and the slices' M6 through via arrays at a 78 nm cut pitch
    * - M8
      - Straps of 2 um, a VDD and VSS pair centred on each bump row and a
        pair every 6.25 um between
    * - M9
-     - Straps of 2 um, a pair centred on each bump column and a pair every
-       6.782 um between. These are the block's supply pins
+     - Straps of 2 um, a VDD and VSS pair centred on each bump column,
+       VDD west and VSS east 3.391 um apart, and a pair every 6.782 um
+       between. The first VDD strap is centred at x = 22.086 um and the
+       first VSS strap at x = 25.477 um. These are the block's supply pins
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +215,9 @@ grid carries it to the cells of the band and to the slices' M6 straps
    * - Pad
      - 16 x 16 um
    * - First bump
-     - 23.836 um from the west edge, 25 um from the south edge
+     - A VDD bump, centred 23.782 um from the west edge and 25 um from the
+       south edge. The third, eighth and thirteenth columns stand over the
+       middles of the slice columns
    * - Count
      - 15 columns and 13 rows, 98 VDD and 97 VSS bumps
 
@@ -227,10 +230,9 @@ pitch raises the drop (the Tiznit-PME power supply, section Bumps).
 
 The static drop limit of 3% on each rail is shared as 1% inside a slice and
 2% from the bumps to the slice pins. The top's analysis takes each slice at
-the power of the slice's own sign-off, 111.4 mW with 103.8 mW in its macros
-(signoff-pme_slice-05). The whole block is taken at 900.8 mW
-(signoff-pme_top-05). The slice of pnr-slice-09 draws 111.2 mW, of which
-103.8 mW is in its macros (signoff-pme_slice-08).
+the power of the slice's own sign-off, 111.2 mW with 103.8 mW in its macros
+(signoff-pme_slice-08), and the whole block at 899.4 mW
+(signoff-pme_top-09).
 
 .. list-table::
    :header-rows: 1
@@ -249,12 +251,11 @@ the power of the slice's own sign-off, 111.4 mW with 103.8 mW in its macros
      - 2%
      - 1.64%
      - 1.71%
-     - signoff-pme_top-07 on pnr-top-11
+     - signoff-pme_top-09 on pnr-top-12
 
-Together the two levels drop 2.28% on VDD and 2.33% on VSS, within the 3%
-of each rail. The grid of pnr-top-11 is that of pnr-top-09, because
-``flow/top/pdn.tcl`` did not change between them, and its drop is the same
-to the hundredth of a percent.
+Both rails of the top drop most near the middle of ``u_slice1``, at
+x = 403.596 um and y = 343.0 to 343.4 um. Together the two levels drop 2.27% on VDD and 2.33% on
+VSS, within the 3% of each rail.
 
 Clocks
 ------
@@ -315,36 +316,36 @@ their view.
      - ``clk_core``, top's 3,255 registers
      - ``clk_core``, slices' registers
      - ``clk_axi``, 98 registers
-   * - pnr-top-11, final stage's clock report
+   * - pnr-top-12, final stage's clock report
      - SS
-     - 710.0 ps (647.9 to 768.8)
-     - 677.0 ps
-     - 700.3 ps
-   * - pnr-top-11, final stage's clock report
+     - 792.2 ps (726.6 to 866.9)
+     - 735.1 ps
+     - 746.5 ps
+   * - pnr-top-12, final stage's clock report
      - FF
-     - 434.6 ps (395.2 to 471.8)
-     - 432.9 ps
-     - 414.6 ps
-   * - signoff-pme_top-07, on pnr-top-11
+     - 503.9 ps (456.5 to 562.8)
+     - 460.6 ps
+     - 440.4 ps
+   * - signoff-pme_top-09, on pnr-top-12
      - SS
-     - 727.0 ps
+     - 803.7 ps
      - not reported
-     - 703.2 ps
-   * - signoff-pme_top-07, on pnr-top-11
+     - 747.2 ps
+   * - signoff-pme_top-09, on pnr-top-12
      - TT
-     - 551.1 ps
+     - 621.1 ps
      - not reported
-     - 523.3 ps
-   * - signoff-pme_top-07, on pnr-top-11
+     - 555.6 ps
+   * - signoff-pme_top-09, on pnr-top-12
      - FF
-     - 450.0 ps
+     - 515.1 ps
      - not reported
-     - 416.7 ps
+     - 442.3 ps
 
-Inside the block the ``clk_axi`` tree reaches its registers 9.7 ps (SS) and
-20.0 ps (FF) before the ``clk_core`` registers' mean on pnr-top-11. That
+Inside the block the ``clk_axi`` tree reaches its registers 45.6 ps (SS) and
+63.5 ps (FF) before the ``clk_core`` registers' mean on pnr-top-12. That
 phase is timed inside the block and asks nothing of you. Sign-off measured
-29.8 ps of clock skew at the top (signoff-pme_top-07). A slice's own tree
+43.1 ps of clock skew at the top (signoff-pme_top-09). A slice's own tree
 adds 291.1 ps at SS, 223.2 ps at TT and 184.9 ps at FF from its clock pin
 (signoff-pme_slice-08).
 
@@ -523,11 +524,17 @@ a folder whose ``MANIFEST`` names a clean commit. The kit-update derivation
 script ``eco/kit_update.py`` and the constraints in ``sdc/`` are hand-off
 items beside the folders.
 
-The four folders were first built at commit 63c4e58 (``make handoff``, the
-layouts of pnr-slice-08, pnr-top-11, eco-slice-01 and eco-top-01), with the
-top's views written by the same make. The functional constraints that the
-folders carry hold no setup check from any scan input (the Tiznit-PME
-timing constraints, section Exceptions).
+The four folders were last built at commit 63c4e58 (``make handoff``), on
+the layouts of pnr-slice-08, pnr-top-11, eco-slice-01 and eco-top-01, with
+the top's views written by the same make. They have not been built on the
+layouts of this page, so run ``make handoff`` before you take them. The
+folders of commit 63c4e58 also carry that commit's constraints, whose
+functional mode checks no setup from any scan input and whose shift mode
+holds ``scan_en`` at 1. The constraints in ``sdc/`` check no setup from a
+scan input into ``clk_core`` in the functional mode, and bound the paths
+from ``scan_in`` into ``clk_axi`` with ``set_max_delay 1882
+-ignore_clock_latency``. Their shift mode leaves ``scan_en`` free (the
+Tiznit-PME timing constraints, section Exceptions).
 
 Timing views
 ~~~~~~~~~~~~
@@ -597,30 +604,32 @@ To check the block in your chip as its sign-off does, do both of these:
   session mix the clock latencies (Own checks, section Flat timing). This
   is the only timing of the derate inside the slices.
 
-These are the figures that your timing should reproduce:
+Both levels pass their whole sign-off (signoff-pme_slice-08 and
+signoff-pme_top-09). These are the figures that your timing should
+reproduce:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Slice, signoff-pme_slice-08
-     - Top, signoff-pme_top-07
+     - Top, signoff-pme_top-09
      - Flat, own check of 2026-12-22T04:53Z
    * - Setup, ``func``, SS
      - +16.0 ps
-     - +27.2 ps
+     - +23.5 ps
      - +21.4 ps
    * - Hold, ``func``, FF
      - +9.8 ps
-     - +2.1 ps
+     - +11.0 ps
      - -0.0 ps (+0.5 ps at SS)
    * - Setup, ``shift``, SS
      - +4.63 ns, from ``scan_en``
-     - +5.02 ns
+     - +3.44 ns, from ``scan_en``
      - +3.48 ns, from ``scan_en``
    * - Slew at SS, limit 320 ps
      - 300.6 ps, met
-     - 316.0 ps, met
+     - 312.8 ps, met
      - not checked
 
 The flat check reads the router's SPEF of each level, and sign-off's own
@@ -640,21 +649,6 @@ Open items
      - Figure
      - Aim or limit
      - Run
-   * - Top's whole sign-off
-     - The verdict is FAIL. The constrained check finds the paths from
-       ``scan_in[71]`` into the ``clk_axi`` flops without a bound, because
-       the functional constraints' setup false path covers them, and the
-       electrical check fails on a pending row for the top's slew, under
-       which nothing failed any more. The row is removed. The constraints
-       must bound those paths, and the top must be laid out and signed off
-       again
-     - SIGNOFF PASS
-     - signoff-pme_top-07
-   * - Top hold at FF
-     - +2.1 ps (``u_axi_slave.request_wdata[27]`` to
-       ``u_registers.staging[219]``, a crossing into ``clk_core``)
-     - +5 ps, first closure
-     - signoff-pme_top-07
    * - Slice setup at SS
      - +16.0 ps (``cfg_wdata[8]`` to ``cfg_wdata_in[8]``). The input paths
        keep 25 to 37 ps of hold at FF, about one hold buffer more than
@@ -666,16 +660,31 @@ Open items
        ``u_merge.capture_progress_lane[3]``), see `Timing views`_
      - +5 ps, first closure
      - own check of 2026-12-22T04:53Z
+   * - Slice's control mutant 100
+     - Survives. It holds the macros' enable at 1 in the replay branch
+       (``rtl/pme_slice_issue.sv`` line 80), which lets a macro read only
+       in a cycle whose lane or slot is not valid and whose table and
+       report bits the compute stage masks. No output should change, but
+       no proof or test settles it yet
+     - caught or proved equivalent
+     - signoff-pme_slice-08
    * - ECO'd top
-     - Slew 353.5 ps on 17 pins, setup +1.0 ps, hold +0.66 ps at
-       sign-off's slack and electrical checks
-     - 320 ps, +5 ps, +3 ps
-     - eco-top-01
+     - Setup -0.43 ps at sign-off's slack check (``reset_core_q`` to
+       ``u_axi_slave.axi_rdata[19]``, a crossing into ``clk_axi``), so the
+       ECO's setup goal is missed too
+     - 0 ps, and +5 ps for the ECO
+     - eco-top-02
    * - ECO sign-off
-     - Neither ECO configuration has run whole. The ECO'd slice passes
-       sign-off's slack and electrical checks
+     - Neither ECO configuration has run whole on the layouts of
+       pnr-slice-09 and pnr-top-12. The ECO'd slice passes sign-off's slack
+       and electrical checks with +8.5 ps of setup and +9.9 ps of hold
      - SIGNOFF PASS
-     - eco-slice-02, eco-top-01
+     - eco-slice-02, eco-top-02
+   * - Release
+     - No ``make signoff`` run from a clean checkout has been made, so
+       release 1.0 and its tag do not exist yet
+     - SIGNOFF PASS from a clean checkout
+     - none
 
 Kit update
 ----------
@@ -787,8 +796,8 @@ ECO results
 
 ``make eco`` runs the ECO on the layouts that ``make`` builds and writes
 each level to ``build/eco/``. The slice's figures below are those of
-eco-slice-02 on pnr-slice-09, and the top's those of eco-top-01 on
-pnr-top-11. Neither level held a banned cell, so no cell was replaced, and
+eco-slice-02 on pnr-slice-09, and the top's those of eco-top-02 on
+pnr-top-12. Neither level held a banned cell, so no cell was replaced, and
 the whole cost was the raised capacitance. The slice's repairs aim at 15 ps
 of setup, because sign-off reads the ECO'd slice about 5 ps under the
 router.
@@ -798,29 +807,29 @@ router.
 
    * - Figure
      - Slice, eco-slice-02
-     - Top, eco-top-01
+     - Top, eco-top-02
    * - Setup at SS before the ECO, router
      - -17.3 ps on 14 ends
-     - -21.1 ps on 3 ends
+     - -21.1 ps on 10 ends
    * - Setup at SS after the ECO, router
      - +9.8 ps
-     - +12.5 ps
+     - +11.5 ps (router's extraction, eco-top-02)
    * - Setup at SS after the ECO, sign-off's slack check
      - +8.5 ps (``u_match.clear_low[2]`` to ``u_match.clear_high[7]``)
-     - +1.0 ps (``u_registers.cfg_wdata[17]`` to ``u_slice6``)
+     - -0.43 ps (``reset_core_q`` to ``u_axi_slave.axi_rdata[19]``)
    * - Hold at FF after the ECO, sign-off's slack check
      - +9.9 ps
-     - +0.66 ps (``u_axi_slave.request_wdata[28]`` to
-       ``u_registers.staging[124]``)
+     - +6.1 ps (``u_axi_slave.request_wdata[8]`` to
+       ``u_registers.cfg_valid[5]``)
    * - Slew at SS, limit 320 ps, sign-off's electrical check
      - 318.7 ps, met
-     - 353.5 ps at ``load_slew1740/A``, 17 pins over
+     - 289.5 ps at ``broadcast_327_column1_channel/A``, met
    * - Cells added, resized, swapped to SLVT
      - 105, 531, 460
-     - 20, 21, 12
+     - 145, 71, 29
    * - SLVT share, banned cells
      - not measured, none of 54
-     - 16.3%, none of 54
+     - not measured
 
 Flat timing and the scan-shift check have not been run on the ECO'd slice
 of eco-slice-02.
@@ -828,9 +837,16 @@ of eco-slice-02.
 The ECO'd top does not pass yet. Sign-off's extraction puts the coupling
 capacitance of a long straight wire at one end of a single resistor, where
 the router spreads it along the wire, so sign-off reads the far ends of the
-top's longest nets slower than the router. On the net into
-``load_slew1740`` that is 353.5 ps of slew against the router's 199 ps,
-and the same effect reads the long ``clk_core`` branches 10 to 19 ps later.
-The router's repair cannot see these misses, and eco-top-01 gives the
-details. Expect the ECO'd top's views to be optimistic by that much at the
-ends of the longest broadcast and read-back nets until this is closed.
+top's longest nets slower than the router. The ECO stage therefore times
+its last steps on sign-off's extraction, and gives every net that it reads
+over 290 ps of slew twice the M7 width and three times its spacing. On
+pnr-top-12 it widened 21 nets, and no pin is left over the slew limit.
+
+The remaining miss is the setup of ``reset_core_q`` to
+``u_axi_slave.axi_rdata[19]``, a crossing into ``clk_axi`` whose launching
+``clk_core`` branch arrives 172 ps after the capturing ``clk_axi`` one at
+SS. Its repeaters are already SLVT cells of the strongest drive. The
+router reads +11.5 ps on it where sign-off reads -0.43 ps. The ECO'd top's
+SPEF comes from the router's extraction, so expect its views to be
+optimistic at the far ends of the longest broadcast and read-back nets
+until this is closed.

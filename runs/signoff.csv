@@ -13,6 +13,20 @@ pme_slice,setup_slack_ns,0.016022
 pme_slice,synth_cells,28570
 pme_slice,timed_endpoints,26481
 pme_slice,wire_length_um,874624
+pme_slice_eco,bench_latency_cycles,14
+pme_slice_eco,bench_payload_gbps,68.016
+pme_slice_eco,cell_area_um2,5367.42
+pme_slice_eco,core_area_um2,49309.8
+pme_slice_eco,die_area_um2,49590
+pme_slice_eco,excepted_endpoints,8
+pme_slice_eco,exceptions,2
+pme_slice_eco,hold_slack_ns,0.009937
+pme_slice_eco,period_ns,0.941
+pme_slice_eco,power_mw,111.368
+pme_slice_eco,setup_slack_ns,0.008469
+pme_slice_eco,synth_cells,28570
+pme_slice_eco,timed_endpoints,26481
+pme_slice_eco,wire_length_um,875236
 pme_top,bench_latency_cycles,14
 pme_top,bench_payload_gbps,68.016
 pme_top,cell_area_um2,4037.33
