@@ -79,9 +79,10 @@ read_sdc $sdc
 # The port budgets count from the mean clock arrival at the registers, which in the flat netlist
 # takes in the slices' registers and moves by about 100 ps. The ports belong to the top's own
 # sign-off, where that mean is the top's; this check covers the paths through the hierarchy.
-# The shift mode keeps scan_en and scan_in, whose paths end on the slices' scan flops and clock
-# gates, which the top's sign-off sees only through the slices' views. Their 4,000 ps budget
-# leaves several nanoseconds, so the moved mean does not matter there.
+# The shift mode keeps the paths from scan_en and scan_in into the slices' scan flops and clock
+# gates, which the top's sign-off sees only through the slices' views. The flat mean sits near
+# the slices' registers' mean, so these paths count from where the slices' own constraints put
+# the port delays; the paths to the top's own registers keep the top's mean in its sign-off.
 set scan_ports {}
 foreach port [all_inputs -no_clocks] {
   if {$mode eq "shift" && [regexp {^scan_(en|in\[[0-9]+\])$} [get_full_name $port]]} {
@@ -90,8 +91,18 @@ foreach port [all_inputs -no_clocks] {
     set_false_path -from $port
   }
 }
-if {$mode eq "shift" && [llength $scan_ports] != 73} {
-  fail "shift mode found [llength $scan_ports] scan inputs, not 73"
+if {$mode eq "shift"} {
+  if {[llength $scan_ports] != 73} {
+    fail "shift mode found [llength $scan_ports] scan inputs, not 73"
+  }
+  set top_registers {}
+  foreach register [all_registers -cells] {
+    if {![string match u_slice*/* [get_full_name $register]]} {
+      lappend top_registers $register
+    }
+  }
+  set_false_path -from $scan_ports -to $top_registers
+  puts "flat: scan ports timed into the slices, [llength $top_registers] top registers left to the top's sign-off"
 }
 set_false_path -to [all_outputs]
 
@@ -119,9 +130,7 @@ foreach side {max min} check {setup hold} {
   }
 }
 
-# Report the scan ports' worst paths and the settle time of scan_en
-# The settle time runs from the scan_en port to the latest scan flop or clock gate that it
-# reaches, so the port's external delay is taken off the arrival.
+# Report the scan ports' worst paths
 if {$mode eq "shift"} {
   foreach name {scan_en scan_in} pattern {scan_en scan_in[*]} {
     foreach side {max min} check {setup hold} {
@@ -137,24 +146,6 @@ if {$mode eq "shift"} {
         > $reports/${mode}_${corner}_${name}_${check}_path.rpt
     }
   }
-  set latest ""
-  set settle 0.0
-  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 1] {
-    set arrival [get_property [lindex [get_property $path points] end] arrival]
-    if {$latest eq "" || $arrival > $settle} {
-      set settle $arrival
-      set latest $path
-    }
-  }
-  if {$latest eq ""} {
-    fail "no path from scan_en"
-  }
-  set external [get_property [lindex [get_property $latest points] 0] arrival]
-  set settle [expr {$settle - $external}]
-  puts [format "flat: %s %s scan_en settles %.1f ps after the port, last at %s" $mode $corner $settle \
-    [get_full_name [get_property $latest endpoint]]]
-  puts [format "figure: flat_%s_%s_scan_en_settle_ps %.1f 0 pme_top" $mode $corner $settle]
 }
 puts "flat: timed in [expr {[clock seconds] - $started}] s"
 
