@@ -189,8 +189,8 @@ sign-off command builds the bench three times for them, and the mutant
 build alone converts the RTL on one core for about six minutes before it
 compiles for five or six more. They start first, on ``CI_JOBS`` cores (12
 unless you set it). The other steps take four threads or fewer each, run
-at a lower priority and end within the first five minutes, so the run
-stays near the machine's 15 cores.
+at a lower priority and, but for the slice's proof, end within the first
+five minutes, so the run stays near the machine's 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +245,13 @@ stays near the machine's 15 cores.
      - 86
      - 203
      - 110
+   * - ``proofs-slice``
+     - Proof of the slice's surviving mutant, and the self-test of the proof
+     - ``early-top``
+     - 3
+     - not run
+     - not run
+     - not run
    * - ``place-slice``
      - Slice through global placement, with its own checks
      - ``tools``
@@ -304,4 +311,7 @@ path, which is the mutant build and runs in the function checks. The
 with all eleven steps and the defaults, passed every step in 1,429 s
 (23:49), with the proofs step at 76 s and the function checks at 1,429 s,
 while a layout run of the top shared the machine. A fifth, of commit
-6eac639 on an otherwise idle machine, passed in 1,172 s (19:32).
+6eac639 on an otherwise idle machine, passed in 1,172 s (19:32). The
+``proofs-slice`` step came after all five. Outside CI, with four jobs, its
+proof took 343 s and its self-test 731 s (``tests/proofs/README.rst``), so
+it should end near the function checks.

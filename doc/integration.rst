@@ -661,13 +661,12 @@ Open items
      - +5 ps, first closure
      - own check of 2026-12-22T04:53Z
    * - Slice's control mutant 100
-     - Survives. It holds the macros' enable at 1 in the replay branch
-       (``rtl/pme_slice_issue.sv`` line 80), which lets a macro read only
-       in a cycle whose lane or slot is not valid and whose table and
-       report bits the compute stage masks. No output should change, but
-       no proof or test settles it yet
+     - Survives sign-off's mutant check. It holds the macros' enable at 1
+       in the replay branch (``rtl/pme_slice_issue.sv`` line 82). The
+       project's property proof shows that no output changes with
+       ``scan_en`` low. With ``scan_en`` free it is undecided
      - caught or proved equivalent
-     - signoff-pme_slice-08
+     - signoff-pme_slice-08, ``make proof-slice-issue``
    * - ECO'd top
      - Setup -0.43 ps at sign-off's slack check (``reset_core_q`` to
        ``u_axi_slave.axi_rdata[19]``, a crossing into ``clk_axi``), so the

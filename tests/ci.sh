@@ -16,7 +16,7 @@ log_dir=build/ci
 result_dir=$log_dir/results
 rm -rf "$result_dir" "$log_dir"/*.log
 mkdir -p "$log_dir" "$result_dir"
-steps=(tools model function xprop proofs place-slice equivalence-slice floorplan-slice scan-slice early-slice early-top)
+steps=(tools model function xprop proofs proofs-slice place-slice equivalence-slice floorplan-slice scan-slice early-slice early-top)
 started_all=$SECONDS
 echo "ci: $(nproc) cores, load $(cut -d ' ' -f 1-3 /proc/loadavg), function checks on $jobs"
 
@@ -65,7 +65,8 @@ step function signoff run signoff/pme_top.toml -j "$jobs" --only lock,design,ben
     --out "$log_dir/signoff-function" < /dev/null &
 lanes+=($!)
 
-# Reference model, four-state reset check, proofs and self-tests, and the top's early sign-off, in turn
+# Reference model, four-state reset check, proofs and self-tests, the top's early sign-off and the
+# slice's proof, in turn
 # The top's early sign-off needs the top's synthesis only, never the slice's layout.
 {
     renice -n "$side_priority" -p "$BASHPID" > /dev/null
@@ -73,6 +74,7 @@ lanes+=($!)
     step xprop make xprop xprop-selftest
     step proofs make proof-merge-lane proof-merge-lane-selftest kit-update-selftest
     step early-top bash -c "make synth-top && signoff run signoff/pme_top.toml -j $side_jobs --early build/pme_top/synth.v --out $log_dir/signoff-early-top"
+    step proofs-slice make PROOF_JOBS="$side_jobs" proof-slice-issue proof-slice-issue-selftest
 } < /dev/null &
 lanes+=($!)
 
