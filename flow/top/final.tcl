@@ -124,6 +124,62 @@ global_route -end_incremental
 puts "final: $crossing nets cross a slice, [llength $spaced_nets] over 180 ps spaced, [dict size $drivers] drivers, $upsized upsized, $fixed_drivers driven by a slice; $touched nets to route again"
 detailed_route -output_drc $out_dir/reports/final_drc.rpt -verbose 1
 
+# Move the repair's repeaters out of a crowded crossing, and route their nets again
+# On the first layout of pnr-top-13 the incremental route left 15 shorts and cut spacings where
+# three repeater chains of the routed repair and the column's broadcast nets crossed u_slice0 on
+# M7 side by side, between x = 330 and 380 um, and dropped to M6 at the slice's edges. That
+# stretch of the band holds the column's broadcast buffers, and up to 72 nets cross the slice in
+# one 10 um strip there against 16 to 23 a strip from x = 390 to 440 um. Routing the six nets
+# again left 10, with or without their spacing, and a detailed route of every net left 2
+# elsewhere after 18 minutes. So every repeater of the repair on a net in violation moves 60 um
+# east, into the sparse strips, and the nets whose pins moved are routed again.
+set channel [open $out_dir/reports/final_drc.rpt]
+set faulty [dict create]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    dict set faulty $name 1
+}
+close $channel
+if {[dict size $faulty] > 0} {
+    set before [net_pins $block]
+    set moved {}
+    foreach name [dict keys $faulty] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "final: the router reports net $name, which the layout does not hold"
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || ![string match load_slew* [$inst getName]]} continue
+            if {[$inst getName] in $moved} continue
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + [ord::microns_to_dbu 60]}] $y
+            lappend moved [$inst getName]
+        }
+    }
+    if {[llength $moved] == 0} {
+        error "final: the router left [dict size $faulty] nets in violation and none has a repeater of the repair to move"
+    }
+    detailed_placement
+    check_placement
+    set after [net_pins $block]
+    global_route -start_incremental
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set name [$net getName]
+        if {[dict exists $faulty $name] || ![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr touched
+            }
+        }
+    }
+    global_route -end_incremental
+    puts "final: [dict size $faulty] nets left in violation, [llength $moved] repeaters moved 60 um east ([join $moved {, }]), $touched nets routed again"
+    detailed_route -output_drc $out_dir/reports/final_drc.rpt -verbose 1
+}
+
 # Speed the data cells of the paths that keep under the setup margin
 # The routed repair's hold buffers on the input ports' paths left the first layout of
 # pnr-top-09 at -5.0 ps on 12 ends. Every LVT data cell whose outputs keep under the margin takes
