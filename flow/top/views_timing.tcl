@@ -96,7 +96,49 @@ unset_timing_derate
 set plain [input_slacks $arc_clocks]
 puts "views: $corner inputs measured in [expr {[clock seconds] - $started}] s"
 
-# Add each input's derate share to its setup and hold arcs
+# Measure how much earlier each output can switch than the model states
+# As in the slice's views, the model gives each output its latest clock-to-output, which can come
+# several ps after the earliest at the fast corner and would hide hold at the chip's receivers.
+# The fast view takes the earliest arrival from each clock instead, without derates, since the
+# chip derates the arcs itself.
+set output_clocks [dict create]
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+        set pin $name
+    } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
+        set related_pin $related
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+        if {![dict exists $clock_of_port $related_pin]} {
+            error "views: $pin has a clock-to-output arc from $related_pin, which no clock enters"
+        }
+        dict lappend output_clocks $pin [dict get $clock_of_port $related_pin]
+    } elseif {[regexp {timing_type : falling_edge;} $line]} {
+        error "views: $pin has a falling_edge arc, which the fast view's mend leaves out"
+    }
+}
+set early_shift [dict create]
+if {$corner eq "fast"} {
+    dict for {name clocks} $output_clocks {
+        foreach clock $clocks {
+            foreach edge {rise fall} {
+                set arrival {}
+                foreach delay {min max} {
+                    set end [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $name] -path_delay $delay]
+                    if {$end eq ""} {
+                        error "views: no $delay path from $clock to the $edge of $name"
+                    }
+                    dict set arrival $delay [get_property [lindex [get_property $end points] end] arrival]
+                }
+                dict set early_shift $name $clock $edge [expr {[dict get $arrival min] - [dict get $arrival max]}]
+            }
+        }
+    }
+    puts "views: $corner outputs measured in [expr {[clock seconds] - $started}] s"
+}
+
+# Add each input's derate share to its setup and hold arcs, and move the fast view's outputs
+set moved 0
+set earliest 0.0
 set pin ""
 set check ""
 set shifted 0
@@ -111,8 +153,30 @@ foreach line $lines {
     } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> kind]} {
         set check $kind
         set clock [dict get $clock_of_port $related_pin]
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+        set check output
+        set clock [dict get $clock_of_port $related_pin]
     } elseif {[regexp {timing_type :} $line]} {
         set check ""
+    } elseif {$check eq "output" && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {$check eq "output" && [regexp {values\(} $line]} {
+        if {$corner eq "fast" && $table in {cell_rise cell_fall}} {
+            if {![regexp {^(\s*values\(")([-0-9.,]+)("\);.*)$} $line -> head values tail]} {
+                error "views: $pin has a $table table that cannot be read: $line"
+            }
+            set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+            set shift [dict get $early_shift $pin $clock $edge]
+            if {$shift > 0} {
+                error "views: the earliest $edge of $pin from $clock comes after its latest"
+            }
+            set shifted_values {}
+            foreach value [split $values ,] {
+                lappend shifted_values [format %.5f [expr {$value + $shift}]]
+            }
+            set line "$head[join $shifted_values ,]$tail"
+            set earliest [expr {min($earliest, $shift)}]
+            incr moved
+        }
     } elseif {$check ne "" && [regexp {values\(} $line]} {
         if {![regexp {^(\s*values\(")([-0-9.]+)("\);.*)$} $line -> head value tail]} {
             error "views: $pin has a $check arc that is not one value: $line"
@@ -135,4 +199,14 @@ puts -nonewline $channel [join $out "\n"]
 close $channel
 file delete $model.part
 puts [format "views: %d arcs of %d inputs take the derates, at most %.1f ps" $shifted [dict size $arc_clocks] $largest]
+if {$corner eq "fast"} {
+    set tables 0
+    dict for {name clocks} $output_clocks {
+        incr tables [expr {2 * [llength $clocks]}]
+    }
+    if {$moved != $tables} {
+        error "views: moved $moved of $tables output tables"
+    }
+    puts [format "views: %d output tables take the earliest clock-to-output, up to %.1f ps earlier" $moved [expr {-$earliest}]]
+}
 puts "views: wrote $model in [expr {[clock seconds] - $started}] s"
