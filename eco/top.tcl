@@ -126,6 +126,51 @@ if {$widened > 0} {
 vt_speedup_margin 10.0 5.0
 eco_report "swapped, sign-off's extraction"
 
+# Take out hold buffers that the paths under the goal no longer need
+# On pnr-top-13 the worst crossing, reset_core_q to u_axi_slave.axi_rdata[19], kept +3.6 ps at
+# sign-off's extraction after every repair, on SLVT repeaters of the strongest drive, while its
+# last cell was a hold buffer (19 ps at SS) in front of an endpoint whose worst hold path keeps
+# 68 ps at FF. A hold buffer on a path under the goal whose output keeps 30 ps of hold or more
+# comes out, which leaves a buffer's delay of 10 to 15 ps at FF well in hand.
+set removable {}
+foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 50 -slack_max 5.0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![string match hold* $cell] || $cell in $removable} continue
+    set hold [get_property $pin slack_min]
+    if {$hold ne "" && $hold >= 30.0} {
+      lappend removable $cell
+    }
+  }
+}
+if {[llength $removable] > 0} {
+  set before [net_pins $block]
+  global_route -start_incremental
+  remove_buffers {*}$removable
+  set after [net_pins $block]
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/reports/eco_unbuffer_drc.rpt -verbose 1 -bottom_routing_layer M2 -top_routing_layer M7
+  puts "eco: [llength $removable] hold buffers on paths under 5 ps taken out ([join $removable {, }]), $touched nets routed again"
+  eco_signoff_parasitics eco_unbuffered_signoff $top_corners
+  eco_report "unbuffered, sign-off's extraction"
+} else {
+  puts "eco: no hold buffer on a path under 5 ps keeps 30 ps of hold"
+}
+
 # Fill, and check that no banned cell is left
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
