@@ -138,8 +138,9 @@ worst path of each side go to ``build/checks/flat/reports/``.
 The parasitics are the router's own. Sign-off's extraction puts the
 coupling of a long straight wire at one end and reads the top's longest
 nets slower (runs/eco-top-01), so the flat figures are optimistic on them.
-On pnr-top-12 flat timing reads hold -0.0 ps at FF on a path from a slice
-into the merge where the top alone reads +7.5 ps (runs/pnr-top-12).
+On pnr-top-13 flat timing reads hold +2.6 ps at FF on a path from a slice
+into the merge where the top alone reads +0.8 ps on the same extraction
+(runs/pnr-top-13).
 
 A run without extracted SPEF never passes. At ``CHECK_STAGE=placed`` the
 check first estimates each level's parasitics from its placed DEF

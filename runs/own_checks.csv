@@ -267,3 +267,39 @@ flat_shift_slow_scan_en_setup_slack_ps,3484.2,0,pme_top,2026-12-22T04:53Z,"build
 flat_shift_slow_scan_en_hold_slack_ps,420.0,0,pme_top,2026-12-22T04:53Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
 flat_shift_slow_scan_in_setup_slack_ps,4973.4,0,pme_top,2026-12-22T04:53Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
 flat_shift_slow_scan_in_hold_slack_ps,34.0,0,pme_top,2026-12-22T04:53Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+scan_chains_failed,0,0,pme_slice,2026-12-23T01:58Z,build/pme_slice/final/pme_slice.v
+scan_flops_shifted,4366,4366,pme_slice,2026-12-23T01:58Z,build/pme_slice/final/pme_slice.v
+scan_chains_failed,0,0,pme_top,2026-12-23T01:58Z,build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v
+scan_flops_shifted,38281,38281,pme_top,2026-12-23T01:58Z,build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v
+vt_slvt_pct,18.2,32,pme_slice,2026-12-23T01:58Z,build/pme_slice/final/pme_slice.v
+vt_banned_cells,0,0,pme_slice,2026-12-23T01:58Z,build/pme_slice/final/pme_slice.v
+vt_slvt_pct,25.4,32,pme_top,2026-12-23T01:58Z,build/pme_top/final/pme_top.v
+vt_banned_cells,0,0,pme_top,2026-12-23T01:58Z,build/pme_top/final/pme_top.v
+flat_func_fast_unannotated_drivers,0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_wns_ps,274.3,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_tns_ps,0.0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_wns_ps,2.6,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_tns_ps,0.0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_unannotated_drivers,0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_wns_ps,21.4,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_tns_ps,0.0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_wns_ps,5.5,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_tns_ps,0.0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_unannotated_drivers,0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_wns_ps,4280.6,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_tns_ps,0.0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_wns_ps,2.6,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_tns_ps,0.0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_scan_en_setup_slack_ps,4280.6,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_scan_en_hold_slack_ps,224.7,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_scan_in_setup_slack_ps,5181.7,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_scan_in_hold_slack_ps,13.7,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_unannotated_drivers,0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_wns_ps,3487.8,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_tns_ps,0.0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_wns_ps,5.5,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_tns_ps,0.0,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_scan_en_setup_slack_ps,3487.8,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_scan_en_hold_slack_ps,411.5,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_scan_in_setup_slack_ps,4923.5,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_scan_in_hold_slack_ps,28.1,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
