@@ -6,8 +6,8 @@ kit and timed from SS (0.63 V, 100 C) to FF. The block holds the payload
 path, the merge and the register port in a band along its south edge, and
 eight copies of the hardened slice ``pme_slice`` above it, each with 16
 ``fakeram_256x128`` macros. Unless a figure names another run, it belongs
-to the layouts that ``make`` builds from commit 41152aa on, the slice of
-run record pnr-slice-09 and the top of pnr-top-12. Run records are in
+to the layouts that ``make`` builds from commit 7490cd4 on, the slice of
+run record pnr-slice-09 and the top of pnr-top-13. Run records are in
 ``runs/``.
 
 Floorplan
@@ -27,7 +27,7 @@ Floorplan
    * - ``pme_top``
      - 807.410 x 645.928 um (1.25:1)
      - (1.080, 1.080) to (806.328, 644.760) um
-     - ``flow/top/floorplan.tcl``, the DEF of pnr-top-12
+     - ``flow/top/floorplan.tcl``, the DEF of pnr-top-13
    * - ``pme_slice``
      - 259.416 x 191.160 um
      - 259.416 x 190.080 um, 704 rows
@@ -78,14 +78,14 @@ The top's synthesized cells are all fenced into the band, below
 y = 44.010 um. The channels hold only the repeaters that the repairs add
 (``flow/top/regions.tcl``). The northeast cell holds no slice. It is
 filled with decoupling cells around the keep-out (the Tiznit-PME
-specification, section Instances), 143,681 of them on pnr-top-12 (its final
+specification, section Instances), 143,681 of them on pnr-top-13 (its final
 stage's log).
 
 The keep-out is reserved for the chip's sensor and process monitor. It
 takes 80 x 80 um in the northeast corner of the die, from (727.410, 565.928)
 to (807.410, 645.928) um. It holds a placement blockage and routing
 obstructions on M1 to M7 (``flow/top/keepout.tcl``, and the blockages of
-the DEF of pnr-top-12). Only the block's M8 and M9 supply straps cross it.
+the DEF of pnr-top-13). Only the block's M8 and M9 supply straps cross it.
 
 The top routes its signals on M2 to M7 and its clock trees on M4 to M7.
 The slice routes on M2 to M6, and its abstract obstructs M1 to M6 over its
@@ -316,16 +316,16 @@ their view.
      - ``clk_core``, top's 3,255 registers
      - ``clk_core``, slices' registers
      - ``clk_axi``, 98 registers
-   * - pnr-top-12, final stage's clock report
+   * - pnr-top-13, final stage's clock report
      - SS
-     - 792.2 ps (726.6 to 866.9)
-     - 735.1 ps
-     - 746.5 ps
-   * - pnr-top-12, final stage's clock report
+     - 790.6 ps (728.2 to 858.8)
+     - 738.5 ps
+     - 746.9 ps
+   * - pnr-top-13, final stage's clock report
      - FF
-     - 503.9 ps (456.5 to 562.8)
-     - 460.6 ps
-     - 440.4 ps
+     - 502.4 ps (458.0 to 553.7)
+     - 463.1 ps
+     - 440.7 ps
    * - signoff-pme_top-09, on pnr-top-12
      - SS
      - 803.7 ps
@@ -342,10 +342,11 @@ their view.
      - not reported
      - 442.3 ps
 
-Inside the block the ``clk_axi`` tree reaches its registers 45.6 ps (SS) and
-63.5 ps (FF) before the ``clk_core`` registers' mean on pnr-top-12. That
+Inside the block the ``clk_axi`` tree reaches its registers 43.7 ps (SS) and
+61.7 ps (FF) before the ``clk_core`` registers' mean on pnr-top-13. That
 phase is timed inside the block and asks nothing of you. Sign-off measured
-43.1 ps of clock skew at the top (signoff-pme_top-09). A slice's own tree
+43.1 ps of clock skew at the top of pnr-top-12 (signoff-pme_top-09), and
+signoff-pme_top-10 on pnr-top-13 reported no latency or skew figure. A slice's own tree
 adds 291.1 ps at SS, 223.2 ps at TT and 184.9 ps at FF from its clock pin
 (signoff-pme_slice-08).
 
@@ -390,9 +391,9 @@ Scan
 The block has full scan in 72 chains. Scan insertion swaps each flop for its
 scan twin and adds no lockup latch. Because each scan flop inverts, a chain
 of odd length returns the complement of what it was given. The scan-shift
-check on the final netlists of pnr-slice-09 and pnr-top-12 passed every
+check on the final netlists of pnr-slice-09 and pnr-top-13 passed every
 chain and shifted all 38,281 scan flops (``runs/own_checks.csv``, run
-2026-12-22T04:53Z). It has not been run on the ECO'd slice of
+2026-12-23T01:58Z). It has not been run on the ECO'd slice of
 eco-slice-02.
 
 .. list-table::
@@ -442,11 +443,11 @@ A load takes 546 shift cycles, 5.46 us at 100 MHz.
 ``scan_en`` is also the test enable of the clock gates, which pass the clock
 while it is high. It must settle between the last shift edge and the
 capture edge. With 4,000 ps outside the port, the flat check's worst setup
-from ``scan_en`` is +3,484.2 ps at SS, into
-``u_slice4/u_match.flag_multi[3]`` (own check of 2026-12-22T04:53Z). The
+from ``scan_en`` is +3,487.8 ps at SS, into
+``u_slice6/u_match.flag_multi[3]`` (own check of 2026-12-23T01:58Z). The
 slice's own sign-off reads 4.63 ns of slack from its ``scan_en`` pin
 (signoff-pme_slice-08). Your test timing must therefore bring ``scan_en``
-to the top's port at least 10,000 - 4,000 - 3,484 = about 2,520 ps before
+to the top's port at least 10,000 - 4,000 - 3,488 = about 2,510 ps before
 the capture edge.
 
 Hand-off
@@ -581,11 +582,13 @@ through these arcs, and the flat check's shift mode also times the scan
 ports into the slices' flops. The top's own views keep the case analysis,
 so they are written with ``scan_en`` at 0.
 
-The slice's views also read the paths from the slices' outputs better than
-flat timing does (the Tiznit-PME specification, section Hold buffers). With
-the top's derate, the fast view puts ``progress_lane[0]`` 219.6 ps after the
-clock pin, where the flat netlist reaches it after 211.7 ps (pnr-top-12), so
-the top's hold repair sees that output about 8 ps later than it is.
+The model that OpenSTA writes gives each output its latest clock-to-output.
+At FF the earliest arrival can come about 10 ps sooner in the slice and 18
+ps sooner in the top, on an earlier clock branch. The fast views, which
+judge hold, therefore take the earliest arrival of each output and edge,
+measured without derates (156 tables in the slice's view, 358 in the
+top's). Your tool must derate the arcs itself, as the top does with the
+slice's.
 
 To check the block in your chip as its sign-off does, do both of these:
 
@@ -613,30 +616,32 @@ reproduce:
 
    * - Check
      - Slice, signoff-pme_slice-08
-     - Top, signoff-pme_top-09
-     - Flat, own check of 2026-12-22T04:53Z
+     - Top, signoff-pme_top-10
+     - Flat, own check of 2026-12-23T01:58Z
    * - Setup, ``func``, SS
      - +16.0 ps
-     - +23.5 ps
+     - +22.2 ps
      - +21.4 ps
    * - Hold, ``func``, FF
      - +9.8 ps
-     - +11.0 ps
-     - -0.0 ps (+0.5 ps at SS)
+     - +8.8 ps
+     - +2.6 ps (+5.5 ps at SS)
    * - Setup, ``shift``, SS
      - +4.63 ns, from ``scan_en``
-     - +3.44 ns, from ``scan_en``
-     - +3.48 ns, from ``scan_en``
+     - +3.45 ns, from ``scan_en``
+     - +3.49 ns, from ``scan_en``
    * - Slew at SS, limit 320 ps
      - 300.6 ps, met
-     - 312.8 ps, met
+     - 313.9 ps, met
      - not checked
 
 The flat check reads the router's SPEF of each level, and sign-off's own
 extraction reads the top's long nets slower (see the ECO results below).
-The flat check's worst hold at FF, -0.0 ps from
-``u_slice1/u_fifo.progress_lane[0]`` to
-``u_merge.capture_progress_lane[3]``, is on the slice output above.
+The flat check's worst hold at FF, +2.6 ps from ``u_slice1/progress_beat[5]``
+to ``u_merge.capture_progress_beat[15]``, is a path that the top's final
+stage made faster after its hold repair, by upsizing a driver across
+``u_slice0`` for slew (runs/pnr-top-13). The top alone reads +0.8 ps on it
+with the router's extraction and +9.6 ps at sign-off.
 
 Open items
 ----------
@@ -656,10 +661,10 @@ Open items
      - +20 ps, first closure
      - signoff-pme_slice-08, pnr-slice-09
    * - Flat hold at FF
-     - -0.0 ps (``u_slice1/u_fifo.progress_lane[0]`` to
-       ``u_merge.capture_progress_lane[3]``), see `Timing views`_
+     - +2.6 ps (``u_slice1/progress_beat[5]`` to
+       ``u_merge.capture_progress_beat[15]``), see `Timing views`_
      - +5 ps, first closure
-     - own check of 2026-12-22T04:53Z
+     - own check of 2026-12-23T01:58Z
    * - Slice's control mutant 100
      - Survives sign-off's mutant check. It holds the macros' enable at 1
        in the replay branch (``rtl/pme_slice_issue.sv`` line 82). The
