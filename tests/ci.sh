@@ -74,7 +74,8 @@ lanes+=($!)
     step xprop make xprop xprop-selftest
     step proofs make proof-merge-lane proof-merge-lane-selftest kit-update-selftest
     step early-top bash -c "make synth-top && signoff run signoff/pme_top.toml -j $side_jobs --early build/pme_top/synth.v --out $log_dir/signoff-early-top"
-    step proofs-slice make PROOF_JOBS="$side_jobs" proof-slice-issue proof-slice-issue-selftest
+    step proofs-slice env PROOF_JOBS="$side_jobs" PROOF_TIMEOUT_S=1200 PROOF_SEARCH_TIMEOUT_S=1800 \
+        make proof-slice-issue proof-slice-issue-selftest
 } < /dev/null &
 lanes+=($!)
 
