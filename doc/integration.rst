@@ -255,7 +255,10 @@ the power of the slice's own sign-off, 111.2 mW with 103.8 mW in its macros
 
 Both rails of the top drop most near the middle of ``u_slice1``, at
 x = 403.596 um and y = 343.0 to 343.4 um. Together the two levels drop 2.27% on VDD and 2.33% on
-VSS, within the 3% of each rail.
+VSS, within the 3% of each rail. These are the figures of pnr-top-12. The
+run on pnr-top-13 (signoff-pme_top-10) took no power from the slices, so the
+drop of the present layout is not measured yet. Its grid and bumps are the
+same.
 
 Clocks
 ------
@@ -607,9 +610,10 @@ To check the block in your chip as its sign-off does, do both of these:
   session mix the clock latencies (Own checks, section Flat timing). This
   is the only timing of the derate inside the slices.
 
-Both levels pass their whole sign-off (signoff-pme_slice-08 and
-signoff-pme_top-09). These are the figures that your timing should
-reproduce:
+The slice passes its whole sign-off (signoff-pme_slice-08). The top's
+whole run on pnr-top-13 (signoff-pme_top-10) passes every timing check and
+fails only its levels check, as listed under `Open items`_. These are the
+figures that your timing should reproduce:
 
 .. list-table::
    :header-rows: 1
@@ -672,18 +676,19 @@ Open items
        ``scan_en`` low. With ``scan_en`` free it is undecided
      - caught or proved equivalent
      - signoff-pme_slice-08, ``make proof-slice-issue``
-   * - ECO'd top
-     - Setup -0.43 ps at sign-off's slack check (``reset_core_q`` to
-       ``u_axi_slave.axi_rdata[19]``, a crossing into ``clk_axi``), so the
-       ECO's setup goal is missed too
-     - 0 ps, and +5 ps for the ECO
-     - eco-top-02
-   * - ECO sign-off
-     - Neither ECO configuration has run whole on the layouts of
-       pnr-slice-09 and pnr-top-12. The ECO'd slice passes sign-off's slack
-       and electrical checks with +8.5 ps of setup and +9.9 ps of hold
+   * - Top's whole run
+     - 29 checks pass on pnr-top-13 and levels fails, because the slice's
+       GDS was written again from the unchanged layout and no slice run had
+       judged that copy. That run's power and IR leave the slices out
      - SIGNOFF PASS
-     - eco-slice-02, eco-top-02
+     - signoff-pme_top-10
+   * - ECO sign-off
+     - The ECO'd top has not run whole. Its frozen, electrical, slack and
+       goals checks pass with +5.8 ps of setup and +4.0 ps of hold. The
+       ECO'd slice passed its whole run, on a GDS that has since been
+       written again
+     - SIGNOFF PASS
+     - eco-top-03, signoff-pme_slice_eco-01
    * - Release
      - No ``make signoff`` run from a clean checkout has been made, so
        release 1.0 and its tag do not exist yet
@@ -800,8 +805,8 @@ ECO results
 
 ``make eco`` runs the ECO on the layouts that ``make`` builds and writes
 each level to ``build/eco/``. The slice's figures below are those of
-eco-slice-02 on pnr-slice-09, and the top's those of eco-top-02 on
-pnr-top-12. Neither level held a banned cell, so no cell was replaced, and
+eco-slice-02 on pnr-slice-09, and the top's those of eco-top-03 on
+pnr-top-13. Neither level held a banned cell, so no cell was replaced, and
 the whole cost was the raised capacitance. The slice's repairs aim at 15 ps
 of setup, because sign-off reads the ECO'd slice about 5 ps under the
 router.
@@ -811,26 +816,26 @@ router.
 
    * - Figure
      - Slice, eco-slice-02
-     - Top, eco-top-02
+     - Top, eco-top-03
    * - Setup at SS before the ECO, router
      - -17.3 ps on 14 ends
-     - -21.1 ps on 10 ends
+     - -23.2 ps on 7 ends
    * - Setup at SS after the ECO, router
      - +9.8 ps
-     - +11.5 ps (router's extraction, eco-top-02)
+     - +11.6 ps (router's extraction)
    * - Setup at SS after the ECO, sign-off's slack check
      - +8.5 ps (``u_match.clear_low[2]`` to ``u_match.clear_high[7]``)
-     - -0.43 ps (``reset_core_q`` to ``u_axi_slave.axi_rdata[19]``)
+     - +5.8 ps (``u_registers.cfg_wdata[182]`` to ``u_slice6``)
    * - Hold at FF after the ECO, sign-off's slack check
      - +9.9 ps
-     - +6.1 ps (``u_axi_slave.request_wdata[8]`` to
-       ``u_registers.cfg_valid[5]``)
+     - +4.0 ps (``u_axi_slave.request_wdata[8]`` to
+       ``u_registers.pending[7]``)
    * - Slew at SS, limit 320 ps, sign-off's electrical check
      - 318.7 ps, met
-     - 289.5 ps at ``broadcast_327_column1_channel/A``, met
+     - 285.8 ps at ``broadcast_134_column1_channel/A``, met
    * - Cells added, resized, swapped to SLVT
      - 105, 531, 460
-     - 145, 71, 29
+     - 163 (and 1 removed), 67, 13
    * - SLVT share, banned cells
      - not measured, none of 54
      - not measured
@@ -838,19 +843,14 @@ router.
 Flat timing and the scan-shift check have not been run on the ECO'd slice
 of eco-slice-02.
 
-The ECO'd top does not pass yet. Sign-off's extraction puts the coupling
-capacitance of a long straight wire at one end of a single resistor, where
-the router spreads it along the wire, so sign-off reads the far ends of the
-top's longest nets slower than the router. The ECO stage therefore times
-its last steps on sign-off's extraction, and gives every net that it reads
-over 290 ps of slew twice the M7 width and three times its spacing. On
-pnr-top-12 it widened 21 nets, and no pin is left over the slew limit.
-
-The remaining miss is the setup of ``reset_core_q`` to
-``u_axi_slave.axi_rdata[19]``, a crossing into ``clk_axi`` whose launching
-``clk_core`` branch arrives 172 ps after the capturing ``clk_axi`` one at
-SS. Its repeaters are already SLVT cells of the strongest drive. The
-router reads +11.5 ps on it where sign-off reads -0.43 ps. The ECO'd top's
-SPEF comes from the router's extraction, so expect its views to be
-optimistic at the far ends of the longest broadcast and read-back nets
-until this is closed.
+Sign-off's extraction puts the coupling capacitance of a long straight wire
+at one end of a single resistor, where the router spreads it along the
+wire, so sign-off reads the far ends of the top's longest nets slower than
+the router. The ECO stage therefore times its last steps on sign-off's
+extraction, and gives every net that it reads over 290 ps of slew twice the
+M7 width and three times its spacing. On pnr-top-13 it widened 13 nets, and
+no pin is left over the slew limit. It then takes out the hold buffers on
+paths under its 5 ps goal whose outputs keep 30 ps of hold, which was one
+buffer at the end of ``reset_core_q`` to ``u_axi_slave.axi_rdata[19]``. The
+ECO'd top's SPEF comes from the router's extraction, so expect its views to
+be optimistic at the far ends of the longest broadcast and read-back nets.

@@ -362,8 +362,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 6d8b944. The bench's runs, the slice's whole
-sign-off (signoff-pme_slice-08), the top's (signoff-pme_top-09) and the
-layouts of pnr-slice-09 and pnr-top-12 ran on it. From here an RTL change
+sign-off (signoff-pme_slice-08), the top's (signoff-pme_top-09 and
+signoff-pme_top-10) and the layouts of pnr-slice-09, pnr-top-12 and
+pnr-top-13 ran on it. From here an RTL change
 needs a reason from a report, a review finding or a failing test, named in
 its commit. The die that the slices' 53% start utilization gives for the
 top is 807.4 x 645.9 um (0.522 mm\ :sup:`2`), derived under Top outline
