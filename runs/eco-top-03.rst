@@ -99,5 +99,29 @@ The stage of commit 7490cd4, 02:28 to 02:48 UTC:
 The stage's line for the removal reads ``0 nets routed again``. It counts
 only the wires that the step destroyed itself. The buffer's removal had
 already taken the merged net's wire away, and the detailed route that
-follows routed it with no violation. The whole sign-off of the result is
-signoff-pme_top_eco-01.
+follows routed it with no violation.
+
+Sign-off
+--------
+
+``signoff run signoff/pme_top_eco.toml -j 6 --only
+frozen,electrical,slack,goals``, 03:16 to 03:44 UTC, beside the top's whole
+run and the slice's:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 387 s
+   PASS  electrical   13 of 13 items passed, 1666 s
+   FAIL  slack        30 of 31 items passed, 1667 s
+         fail pending/*: nothing fails under the pending row pme_top_eco:slack: remove the row
+   OPEN  goals        2 of 5 items passed, 0 s
+   figures: period_ns=0.941 setup_slack_ns=0.005782 hold_slack_ns=0.004004
+
+The slack check fails only on the pending row of eco-top-02's miss, which
+is now removed. Setup is +5.8 ps at SS (``u_registers.cfg_wdata[182]`` to
+``u_slice6``), hold +4.0 ps at FF (``u_axi_slave.request_wdata[8]`` to
+``u_registers.pending[7]``), the shift mode keeps 3.37 ns from ``scan_en``,
+and the worst slew is 285.8 ps at ``broadcast_134_column1_channel/A``. The
+goals check passed the setup and hold goals (5 and 3 ps). Its other three
+goals are figures of the bench and the die, which a partial run does not
+measure. The ECO'd top has not run whole.
