@@ -685,10 +685,9 @@ Open items
    * - ECO sign-off
      - The ECO'd top has not run whole. Its frozen, electrical, slack and
        goals checks pass with +5.8 ps of setup and +4.0 ps of hold. The
-       ECO'd slice passed its whole run, on a GDS that has since been
-       written again
+       ECO'd slice passes its whole run
      - SIGNOFF PASS
-     - eco-top-03, signoff-pme_slice_eco-01
+     - eco-top-03, signoff-pme_slice_eco-02
    * - Release
      - No ``make signoff`` run from a clean checkout has been made, so
        release 1.0 and its tag do not exist yet

@@ -303,3 +303,39 @@ flat_shift_slow_scan_en_setup_slack_ps,3487.8,0,pme_top,2026-12-23T01:58Z,"build
 flat_shift_slow_scan_en_hold_slack_ps,411.5,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
 flat_shift_slow_scan_in_setup_slack_ps,4923.5,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
 flat_shift_slow_scan_in_hold_slack_ps,28.1,0,pme_top,2026-12-23T01:58Z,"build/pme_top/final/pme_top.v build/pme_slice/final/pme_slice.v, extracted parasitics"
+scan_chains_failed,0,0,pme_slice,2026-12-23T07:10Z,build/eco/pme_slice/final/pme_slice.v
+scan_flops_shifted,4366,4366,pme_slice,2026-12-23T07:10Z,build/eco/pme_slice/final/pme_slice.v
+scan_chains_failed,0,0,pme_top,2026-12-23T07:10Z,build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v
+scan_flops_shifted,38281,38281,pme_top,2026-12-23T07:10Z,build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v
+vt_slvt_pct,19.5,32,pme_slice,2026-12-23T07:10Z,build/eco/pme_slice/final/pme_slice.v
+vt_banned_cells,0,0,pme_slice,2026-12-23T07:10Z,build/eco/pme_slice/final/pme_slice.v
+vt_slvt_pct,25.3,32,pme_top,2026-12-23T07:10Z,build/eco/pme_top/final/pme_top.v
+vt_banned_cells,0,0,pme_top,2026-12-23T07:10Z,build/eco/pme_top/final/pme_top.v
+flat_func_fast_unannotated_drivers,0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_wns_ps,258.2,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_setup_tns_ps,0.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_wns_ps,10.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_fast_hold_tns_ps,0.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_unannotated_drivers,0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_wns_ps,9.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_setup_tns_ps,0.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_wns_ps,11.3,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_func_slow_hold_tns_ps,0.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_unannotated_drivers,0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_wns_ps,4229.8,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_setup_tns_ps,0.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_wns_ps,10.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_hold_tns_ps,0.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_scan_en_setup_slack_ps,4229.8,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_scan_en_hold_slack_ps,235.1,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_scan_in_setup_slack_ps,5147.9,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_fast_scan_in_hold_slack_ps,12.5,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_unannotated_drivers,0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_wns_ps,3412.9,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_setup_tns_ps,0.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_wns_ps,11.3,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_hold_tns_ps,0.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_scan_en_setup_slack_ps,3412.9,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_scan_en_hold_slack_ps,430.0,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_scan_in_setup_slack_ps,4876.5,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
+flat_shift_slow_scan_in_hold_slack_ps,31.4,0,pme_top,2026-12-23T07:10Z,"build/eco/pme_top/final/pme_top.v build/eco/pme_slice/final/pme_slice.v, extracted parasitics"
