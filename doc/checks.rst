@@ -175,7 +175,7 @@ Continuous integration
 
 The test command is ``make ci``, which runs ``tests/ci.sh`` from the root
 of the repository. On a clean checkout ``.ci/run`` first installs what the
-machine image lacks and then calls it. The script runs eleven steps. After the
+machine image lacks and then calls it. The script runs twelve steps. After the
 tool check they go in three lanes side by side. Within a lane each step
 starts when the one before it has ended, and the four steps that read the
 placed slice start together. Each step writes its log to
@@ -314,5 +314,10 @@ with all eleven steps and the defaults, passed every step in 1,429 s
 while a layout run of the top shared the machine. A fifth, of commit
 6eac639 on an otherwise idle machine, passed in 1,172 s (19:32). The
 ``proofs-slice`` step came after all five. Outside CI, with four jobs, its
-proof took 343 s and its self-test 731 s (``tests/proofs/README.rst``), so
-it should end near the function checks.
+proof took 343 s and its self-test 731 s (``tests/proofs/README.rst``). A
+sixth trial, of commit f1511fe with all twelve steps and the defaults,
+ran from 10:03 UTC on 23 December 2026 in a clean clone with an empty
+HOME, while the last hour of a whole sign-off of the ECO'd top shared the
+machine. It passed every step in 1,719 s (28:39): the function checks
+took 1,719 s, ``proofs-slice`` 1,103 s, ``proofs`` 55 s, ``early-top``
+126 s, ``place-slice`` 76 s and ``early-slice`` 204 s.

@@ -232,7 +232,8 @@ The static drop limit of 3% on each rail is shared as 1% inside a slice and
 2% from the bumps to the slice pins. The top's analysis takes each slice at
 the power of the slice's own sign-off, 111.2 mW with 103.8 mW in its macros
 (signoff-pme_slice-08), and the whole block at 899.4 mW
-(signoff-pme_top-09).
+(signoff-pme_top-11-partial, the top's levels, power and IR checks on
+pnr-top-13).
 
 .. list-table::
    :header-rows: 1
@@ -251,14 +252,11 @@ the power of the slice's own sign-off, 111.2 mW with 103.8 mW in its macros
      - 2%
      - 1.64%
      - 1.71%
-     - signoff-pme_top-09 on pnr-top-12
+     - signoff-pme_top-11-partial on pnr-top-13
 
 Both rails of the top drop most near the middle of ``u_slice1``, at
 x = 403.596 um and y = 343.0 to 343.4 um. Together the two levels drop 2.27% on VDD and 2.33% on
-VSS, within the 3% of each rail. These are the figures of pnr-top-12. The
-run on pnr-top-13 (signoff-pme_top-10) took no power from the slices, so the
-drop of the present layout is not measured yet. Its grid and bumps are the
-same.
+VSS, within the 3% of each rail.
 
 Clocks
 ------
@@ -610,10 +608,11 @@ To check the block in your chip as its sign-off does, do both of these:
   session mix the clock latencies (Own checks, section Flat timing). This
   is the only timing of the derate inside the slices.
 
-The slice passes its whole sign-off (signoff-pme_slice-08). The top's
-whole run on pnr-top-13 (signoff-pme_top-10) passes every timing check and
-fails only its levels check, as listed under `Open items`_. These are the
-figures that your timing should reproduce:
+The slice passes its whole sign-off (signoff-pme_slice-08, and -09 on its
+present GDS). The top's whole run on pnr-top-13 (signoff-pme_top-10) passes
+every timing check and fails only its levels check, which passed in a
+later partial run, as listed under `Open items`_. These are the figures
+that your timing should reproduce:
 
 .. list-table::
    :header-rows: 1
@@ -677,17 +676,13 @@ Open items
      - caught or proved equivalent
      - signoff-pme_slice-08, ``make proof-slice-issue``
    * - Top's whole run
-     - 29 checks pass on pnr-top-13 and levels fails, because the slice's
-       GDS was written again from the unchanged layout and no slice run had
-       judged that copy. That run's power and IR leave the slices out
+     - Every check passes on pnr-top-13, but in two runs: 29 checks of the
+       whole run, whose levels check failed because the slice's GDS had
+       been written again and no slice run had judged that copy, and then
+       levels, power and IR alone. No whole run of pnr-top-13 ends in
+       SIGNOFF PASS
      - SIGNOFF PASS
-     - signoff-pme_top-10
-   * - ECO sign-off
-     - The ECO'd top has not run whole. Its frozen, electrical, slack and
-       goals checks pass with +5.8 ps of setup and +4.0 ps of hold. The
-       ECO'd slice passes its whole run
-     - SIGNOFF PASS
-     - eco-top-03, signoff-pme_slice_eco-02
+     - signoff-pme_top-10, signoff-pme_top-11-partial
    * - Release
      - No ``make signoff`` run from a clean checkout has been made, so
        release 1.0 and its tag do not exist yet
@@ -835,12 +830,20 @@ router.
    * - Cells added, resized, swapped to SLVT
      - 105, 531, 460
      - 163 (and 1 removed), 67, 13
-   * - SLVT share, banned cells
-     - not measured, none of 54
-     - not measured
+   * - SLVT share, banned cells (own check 2026-12-23T07:10Z)
+     - 19.5%, none of 54
+     - 25.3%, none of 54
+   * - Whole sign-off
+     - SIGNOFF PASS, signoff-pme_slice_eco-02
+     - SIGNOFF PASS, 31 checks, signoff-pme_top_eco-01
 
-Flat timing and the scan-shift check have not been run on the ECO'd slice
-of eco-slice-02.
+The own checks on the ECO'd layouts (``make own-checks-eco``, 2026-12-23T07:10Z)
+shift every chain of both levels and time the ECO'd block flat on the
+derived kit with the router's extraction: +9.0 ps of setup at SS
+(``reset_core_q`` to ``u_axi_slave.axi_rdata[4]``) and +10.0 ps of hold at
+FF; in the shift mode ``scan_en`` keeps +3,412.9 ps and ``scan_in``
++4,876.5 ps of setup at SS into the slices, and ``scan_in`` +12.5 ps of
+hold at FF.
 
 Sign-off's extraction puts the coupling capacitance of a long straight wire
 at one end of a single resistor, where the router spreads it along the

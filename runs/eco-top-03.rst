@@ -124,4 +124,5 @@ is now removed. Setup is +5.8 ps at SS (``u_registers.cfg_wdata[182]`` to
 and the worst slew is 285.8 ps at ``broadcast_134_column1_channel/A``. The
 goals check passed the setup and hold goals (5 and 3 ps). Its other three
 goals are figures of the bench and the die, which a partial run does not
-measure. The ECO'd top has not run whole.
+measure. The whole run on this layout is signoff-pme_top_eco-01 (SIGNOFF
+PASS, the same setup, hold and slew).
