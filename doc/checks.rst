@@ -317,7 +317,7 @@ while a layout run of the top shared the machine. A fifth, of commit
 proof took 343 s and its self-test 731 s (``tests/proofs/README.rst``). A
 sixth trial, of commit f1511fe with all twelve steps and the defaults,
 ran from 10:03 UTC on 23 December 2026 in a clean clone with an empty
-HOME, while the last hour of a whole sign-off of the ECO'd top shared the
-machine. It passed every step in 1,719 s (28:39): the function checks
+HOME. For its first four minutes the last, single-threaded check of a
+whole sign-off of the ECO'd top shared the machine; the rest ran alone. It passed every step in 1,719 s (28:39): the function checks
 took 1,719 s, ``proofs-slice`` 1,103 s, ``proofs`` 55 s, ``early-top``
 126 s, ``place-slice`` 76 s and ``early-slice`` 204 s.

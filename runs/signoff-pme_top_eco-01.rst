@@ -7,7 +7,7 @@ top of eco-top-03 (on pnr-top-13) with the ECO'd slice of eco-slice-02,
 after signoff-pme_slice_eco-02 had judged the ECO'd slice's present GDS. It
 started at 06:57 UTC on 23 December 2026 and took 3 hours 10 minutes,
 beside the top's partial run (signoff-pme_top-11-partial), the own checks
-on the ECO'd layouts and, in its last half hour, a CI run.
+on the ECO'd layouts and, in its last four minutes, a CI run.
 
 .. code-block:: text
 
