@@ -181,19 +181,6 @@ proc eco_changes {start_masters} {
   }
 }
 
-# Extract as sign-off does, with OpenROAD's extractor, and read the result into every corner
-proc eco_signoff_parasitics {name corners} {
-  set def $::out_dir/$name.def
-  set spef $::out_dir/$name.spef
-  write_def $def
-  set ::env(EXTRACT_DEF) $def
-  set ::env(EXTRACT_SPEF) $spef
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::extract_script >@ stdout 2>@ stderr
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Extract with the router and read the result into every corner
 proc eco_router_parasitics {name corners} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -209,49 +196,3 @@ proc eco_worst_hold {corner} {
   return [list [get_property $path endpoint] [get_property $path slack]]
 }
 
-# Return the nets that carry a pin over the slew threshold on the wires at hand, in ps
-proc eco_slew_nets {threshold} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      set name [string map {[ \[ ] \]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-      set pin [get_pins -quiet $name]
-      if {$pin ne "" && [get_property $pin slew_max] > $threshold} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-
-# Route the given nets again with twice the M7 width and three times its spacing
-proc eco_widen_nets {nets drc_report {layers {}}} {
-  if {[llength $nets] == 0} {
-    puts "eco: no net near the slew limit, so none is widened"
-    return 0
-  }
-  set block [ord::get_db_block]
-  if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
-    create_ndr -name eco_wide -width {M7 *2} -spacing {M7 *3}
-  }
-  global_route -start_incremental
-  foreach net $nets {
-    assign_ndr -ndr eco_wide -net [$net getName]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -verbose 1 {*}$layers
-  puts "eco: [llength $nets] nets near the slew limit widened and routed again"
-  return [llength $nets]
-}

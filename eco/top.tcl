@@ -7,6 +7,7 @@ source [file dirname [file dirname [file normalize [info script]]]]/flow/common/
 source [file dirname [file dirname [file normalize [info script]]]]/flow/common/vt_margin.tcl
 source [file dirname [file dirname [file normalize [info script]]]]/flow/common/net_pins.tcl
 source [file dirname [file normalize [info script]]]/common.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/flow/common/signoff_slew.tcl
 set top_dir [file dirname [file dirname [file normalize [info script]]]]/flow/top
 set final_dir $out_dir/final
 file mkdir $final_dir
@@ -83,8 +84,7 @@ tool_hook routed_repair $platform/rcx_patterns.rules
 # reading and sign-off is to keep 5, so the crossing's extra hold uncertainty for a second repair
 # is the measured gap less 9 ps, and never under the 5 ps of the first.
 set ::env(EXTRACT_BLOCK_LEFS) $::env(SLICE_LEF)
-set extract_script [file dirname [file dirname [file normalize [info script]]]]/flow/common/extract_openroad.tcl
-eco_signoff_parasitics eco_round1_signoff $top_corners
+signoff_parasitics eco_round1_signoff $top_corners
 top_crossing_margin 0 0
 eco_report "round 1, sign-off's extraction"
 lassign [eco_worst_hold fast] hold_end signoff_hold
@@ -110,13 +110,13 @@ eco_report repaired
 # between two BUFx16f repeaters, where no repeater fits and no stronger driver exists. Twice the
 # M7 width halves such a run's resistance, and three times the spacing cuts the coupling that
 # sign-off's extraction puts at its far end.
-eco_signoff_parasitics eco_round2_signoff $top_corners
+signoff_parasitics eco_round2_signoff $top_corners
 top_crossing_margin 0 0
 eco_report "repaired, sign-off's extraction"
-set widened [eco_widen_nets [eco_slew_nets 290.0] $out_dir/reports/eco_widen_drc.rpt \
+set widened [widen_nets [slew_nets 290.0] $out_dir/reports/eco_widen_drc.rpt \
   {-bottom_routing_layer M2 -top_routing_layer M7}]
 if {$widened > 0} {
-  eco_signoff_parasitics eco_widened_signoff $top_corners
+  signoff_parasitics eco_widened_signoff $top_corners
   eco_report "widened, sign-off's extraction"
 }
 
@@ -165,7 +165,7 @@ if {[llength $removable] > 0} {
   global_route -end_incremental
   detailed_route -output_drc $out_dir/reports/eco_unbuffer_drc.rpt -verbose 1 -bottom_routing_layer M2 -top_routing_layer M7
   puts "eco: [llength $removable] hold buffers on paths under 5 ps taken out ([join $removable {, }]), $touched nets routed again"
-  eco_signoff_parasitics eco_unbuffered_signoff $top_corners
+  signoff_parasitics eco_unbuffered_signoff $top_corners
   eco_report "unbuffered, sign-off's extraction"
 } else {
   puts "eco: no hold buffer on a path under 5 ps keeps 30 ps of hold"
@@ -192,7 +192,7 @@ foreach corner $top_corners {
 }
 eco_report after
 eco_changes $start_cells
-eco_signoff_parasitics eco_after_signoff $top_corners
+signoff_parasitics eco_after_signoff $top_corners
 eco_report "after, sign-off's extraction"
 report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/eco_signoff_electrical.rpt
 foreach corner $top_corners {

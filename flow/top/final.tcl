@@ -6,6 +6,7 @@ source [file dirname [file dirname [info script]]]/common/via_resistance.tcl
 source [file dirname [file dirname [info script]]]/common/vt_recover.tcl
 source [file dirname [file dirname [info script]]]/common/vt_margin.tcl
 source [file dirname [file dirname [info script]]]/common/net_pins.tcl
+source [file dirname [file dirname [info script]]]/common/signoff_slew.tcl
 
 read_db $out_dir/route.odb
 set ::clock_tree_built 1
@@ -180,6 +181,26 @@ if {[dict size $faulty] > 0} {
     detailed_route -output_drc $out_dir/reports/final_drc.rpt -verbose 1
 }
 
+# Widen and space the long runs that sign-off reads near the slew limit
+# Sign-off's extractor makes one resistor of each straight wire and puts its coupling at one end,
+# so it reads the far end of a long run over a slice slower than the router does. A clean
+# rebuild of pnr-top-13 read 468 ps at u_merge.capture_lane[22]/D against 328 ps on the
+# router's extraction, at the end of a 278 um route that crosses u_slice0 from the band above it
+# with a detour, and 376 ps on a broadcast net of column 1 that the router read under the limit.
+# So every net that sign-off's extraction reads over 290 ps, as the ECO does, takes twice the M7
+# width, which halves the run's resistance, and three times its spacing, and is routed again.
+set ::env(EXTRACT_BLOCK_LEFS) $::env(SLICE_LEF)
+signoff_parasitics final_crossing_signoff $top_corners
+set slow_nets [slew_nets 290.0]
+foreach line [slew_pins $slow_nets] {
+    puts "final: over 290 ps at sign-off's extraction, $line"
+}
+if {[widen_nets $slow_nets $out_dir/reports/final_widen_drc.rpt] > 0} {
+    if {[file size $out_dir/reports/final_widen_drc.rpt] > 0} {
+        error "final: the widened nets' route left violations, see $out_dir/reports/final_widen_drc.rpt"
+    }
+}
+
 # Speed the data cells of the paths that keep under the setup margin
 # The routed repair's hold buffers on the input ports' paths left the first layout of
 # pnr-top-09 at -5.0 ps on 12 ends. Every LVT data cell whose outputs keep under the margin takes
@@ -238,3 +259,15 @@ clock_report $stage $top_corners
 source [file dirname [info script]]/stage_report.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/final_electrical.rpt
 report_clock_skew > $out_dir/reports/final_skew.rpt
+
+# Stop on a pin over the kit's slew limit of 320 ps at sign-off's extraction
+signoff_parasitics final_signoff $top_corners
+report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/final_signoff_electrical.rpt
+set slow_nets [slew_nets 320.0]
+if {[llength $slow_nets] > 0} {
+    foreach line [slew_pins $slow_nets] {
+        puts "final: over the limit at sign-off's extraction, $line"
+    }
+    error "final: [llength $slow_nets] nets read over 320 ps of slew at sign-off's extraction"
+}
+puts "final: no pin over 320 ps of slew at sign-off's extraction"
