@@ -58,7 +58,7 @@ eco-views-slice: eco-slice
 ECO_TOP_INPUTS = $(ECO_TOP_START) $(KIT_UPDATE_OUTPUTS) $(ECO_SLICE_VIEWS) $(TOP_PNR_SDC) $(TOP_PNR_HOOKS) \
 	flow/top/setup.tcl flow/top/clock_report.tcl flow/top/stage_report.tcl flow/common/via_resistance.tcl \
 	flow/common/vt_recover.tcl flow/common/vt_margin.tcl flow/common/net_pins.tcl flow/common/extract_openroad.tcl \
-	eco/common.tcl eco/top.tcl
+	eco/common.tcl eco/top.tcl flow/common/signoff_slew.tcl
 ECO_TOP_OUTPUTS = $(ECO_TOP)/final/pme_top.odb $(ECO_TOP)/final/pme_top.def $(ECO_TOP)/final/pme_top.v \
 	$(ECO_TOP)/final/pme_top.spef
 

@@ -249,13 +249,15 @@ route-top: cts-top
 
 # Northeast decoupling, fill, the final layout, extraction and timing at both corners
 TOP_FINAL_INPUTS = $(TOP_PNR_DIR)/route.odb $(TOP_PNR_SLICE_LIBS) $(TOP_PNR_SDC) $(TOP_PNR_HOOKS) \
-	flow/top/setup.tcl flow/common/via_resistance.tcl flow/common/vt_recover.tcl flow/common/vt_margin.tcl flow/common/net_pins.tcl flow/top/final.tcl flow/top/decap.tcl flow/top/clock_report.tcl flow/top/stage_report.tcl
+	flow/top/setup.tcl flow/common/via_resistance.tcl flow/common/vt_recover.tcl flow/common/vt_margin.tcl flow/common/net_pins.tcl flow/common/signoff_slew.tcl flow/common/extract_openroad.tcl flow/top/final.tcl \
+	flow/top/decap.tcl flow/top/clock_report.tcl flow/top/stage_report.tcl
 TOP_FINAL_OUTPUTS = $(TOP_PNR_DIR)/final/pme_top.odb $(TOP_PNR_DIR)/final/pme_top.def $(TOP_PNR_DIR)/final/pme_top.v \
 	$(TOP_PNR_DIR)/final/pme_top.spef $(TOP_PNR_DIR)/reports/final_summary.rpt $(TOP_PNR_DIR)/reports/final_clocks.rpt
 
 final-top: route-top
 	$(call stage,$(TOP_PNR_DIR)/final.stamp,$(TOP_FINAL_INPUTS),$(TOP_PNR_VERSION) $(TOP_PNR_PLATFORM) $(TOP_PNR_CORNERS),\
-	$(TOP_FINAL_OUTPUTS),$(call top_pnr_run,flow/top/final.tcl,final.log,TOP_CORNERS='$(TOP_PNR_CORNERS)'))
+	$(TOP_FINAL_OUTPUTS),$(call top_pnr_run,flow/top/final.tcl,final.log,TOP_CORNERS='$(TOP_PNR_CORNERS)' \
+	  OPENROAD_EXE=$(shell command -v $(OPENROAD))))
 
 # GDS of the final layout, merged with the kit's cells and the routed slice
 TOP_PNR_SLICE_GDS ?= build/pme_slice/final/pme_slice.gds
