@@ -183,12 +183,10 @@ if {[dict size $faulty] > 0} {
 
 # Widen and space the long runs that sign-off reads near the slew limit
 # Sign-off's extractor makes one resistor of each straight wire and puts its coupling at one end,
-# so it reads the far end of a long run over a slice slower than the router does. A clean
-# rebuild of pnr-top-13 read 468 ps at u_merge.capture_lane[22]/D against 328 ps on the
-# router's extraction, at the end of a 278 um route that crosses u_slice0 from the band above it
-# with a detour, and 376 ps on a broadcast net of column 1 that the router read under the limit.
-# So every net that sign-off's extraction reads over 290 ps, as the ECO does, takes twice the M7
-# width, which halves the run's resistance, and three times its spacing, and is routed again.
+# so it reads the far end of a long run over a slice slower than the router does, by up to 140 ps
+# where the route makes a detour (runs/pnr-top-14). Every net that sign-off's extraction reads
+# over 290 ps, as in the ECO, takes twice the M7 width, which halves the run's resistance, and
+# three times its spacing, and is routed again.
 set ::env(EXTRACT_BLOCK_LEFS) $::env(SLICE_LEF)
 signoff_parasitics final_crossing_signoff $top_corners
 set slow_nets [slew_nets 290.0]
