@@ -65,7 +65,7 @@
       "+test=dr1_match_burst,dr4_back_to_back,full_slices",
       "+test=dr3_output_stall",
       "+test=table_update,table_stall",
-      "+test=dr7_core_reset",
+      "+test=dr7_core_reset,reset_error_pulse",
       "+test=dr6_reset_access",
       "+test=axi_reset",
       "+test=random +seed=1",

@@ -3112,6 +3112,83 @@ module pme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Core reset behind a word that breaks a rule
+
+  // Send one word that breaks a rule: kind 0 enables that are not a prefix, 1 in_sop missing, 2 no
+  // enabled byte
+  function automatic void send_rule_break(int kind);
+    case (kind)
+      0: begin
+        packet_begin(16);
+        packet_enable[3] = 1'b0;
+        packet_send(0);
+      end
+      1: begin
+        packet_begin(16);
+        packet_send(FLAG_NO_SOP);
+      end
+      default: begin
+        packet_begin(0);
+        packet_send(0);
+      end
+    endcase
+  endfunction
+
+  // Wait for the edge that takes the word. The handshake is sampled at the rising edge, because at
+  // the falling edge it would race the payload source.
+  task automatic wait_word_taken();
+    do @(posedge clk_core); while (!(in_valid === 1'b1 && in_ready === 1'b1));
+    @(negedge clk_core);
+  endtask
+
+  // A core reset lands while the error of a word may still be on its way to its counter. The reset
+  // clears the counters and no error follows it, so every counter must read 0.
+  task automatic test_reset_error_pulse();
+    string kind_name [3];
+    string counter_name [3];
+    logic [15:0] counter_address [3];
+    PatternSet set;
+
+    kind_name = '{"enables that are not a prefix", "in_sop missing", "no enabled byte"};
+    counter_name = '{"ERR_KEEP", "ERR_SOP", "ERR_EMPTY"};
+    counter_address = '{REG_ERR_KEEP, REG_ERR_SOP, REG_ERR_EMPTY};
+    set = new();
+    use_patterns(set);
+    set_filler(8'h80, 8'hFE);
+    gap_percent = 0;
+    sink_mode = SINK_HIGH;
+    core_reset(4);
+
+    // Sweep the reset from 1 to 13 edges after the edge that takes the word
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("reset_error_pulse: %s, core reset 1 to 13 cycles after the word", kind_name[kind]));
+      for (int offset = 0; offset <= 12; offset++) begin
+        enable_scan();
+        send_rule_break(kind);
+        wait_word_taken();
+        wait_cycles(offset);
+        core_reset(4);
+        for (int n = 0; n < 3; n++) begin
+          logic [31:0] value;
+          reg_read(counter_address[n], value);
+          if (value !== 32'h0)
+            fail($sformatf("%s reads %0d after a word with %s and a core reset first sampled at the word's edge + %0d",
+                           counter_name[n], value, kind_name[kind], offset + 1));
+        end
+      end
+    end
+
+    // Count the same words with no reset behind them
+    note("reset_error_pulse: the three words without a reset");
+    enable_scan();
+    for (int kind = 0; kind < 3; kind++) send_rule_break(kind);
+    drain(2000);
+    expect_counters();
+    disable_scan();
+    clear_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // DR-6: core reset during AXI transfers, at both clk_axi phases
 
   task automatic test_dr6();
@@ -3711,6 +3788,7 @@ module pme_tb;
       "workload", "random":                 test_deadline = cycle + 60000;
       "dr1_match_burst":                    test_deadline = cycle + 100000;
       "dr7_core_reset":                     test_deadline = cycle + 40000;
+      "reset_error_pulse":                  test_deadline = cycle + 12000;
       "latency", "match_counts":            test_deadline = cycle + 60000;
       default:                              test_deadline = cycle + 25000;
     endcase
@@ -3728,6 +3806,7 @@ module pme_tb;
       "dr3_output_stall":   test_dr3();
       "table_update":       test_update();
       "dr7_core_reset":     test_dr7();
+      "reset_error_pulse":  test_reset_error_pulse();
       "dr6_reset_access":   test_dr6();
       "axi_reset":          test_axi_reset();
       "table_stall":        test_table_stall();
