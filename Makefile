@@ -46,6 +46,9 @@ include tools/checks.mk
 # Property proofs of mutants
 include tests/proofs/proofs.mk
 
+# Seeded faults of the testbench
+include tests/bench_faults.mk
+
 # Kit update for the ECO, and its trial on the signed-off layouts
 include eco/eco.mk
 include tools/eco_trial.mk

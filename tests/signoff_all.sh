@@ -62,7 +62,7 @@ step checks-floorplan make check-floorplan-slice check-floorplan-top
 step own-checks make own-checks CHECK_STAGE=final
 step own-checks-eco make own-checks-eco
 step xprop make xprop
-step selftests make own-checks-selftest kit-update-selftest check-floorplan-selftest handoff-selftest
+step selftests make own-checks-selftest kit-update-selftest check-floorplan-selftest handoff-selftest bench-fault-selftest
 
 # The background steps wrote their own lines; read the failures back from the summary
 mapfile -t failed < <(grep -o '^signoff-all: [^ ]* FAILED' "$summary" | awk '{print $2}')
