@@ -64,3 +64,5 @@ eco-slice-02,2026-12-22T03:47Z,pme_slice,eco,9.8,0,4.4,,,,,41152aa,runs/eco-slic
 eco-top-02,2026-12-22T04:46Z,pme_top,eco,11.5,0,14.1,,,,,dd5053e,runs/eco-top-02.rst
 pnr-top-13,2026-12-23T00:28Z,pme_top,final,26.3,0,0.8,,0,4041.3,26492,c2162a5,runs/pnr-top-13.rst
 eco-top-03,2026-12-23T02:48Z,pme_top,eco,11.6,0,14.2,,,,,7490cd4,runs/eco-top-03.rst
+pnr-top-14,2026-12-24T19:32Z,pme_top,final,26.7,0,0.7,,0,4042.9,26501,3133e9e,runs/pnr-top-14.rst
+eco-top-04,2026-12-24T19:55Z,pme_top,eco,10.8,0,14.2,,,,,0b8cee1,runs/eco-top-04.rst
