@@ -29,19 +29,19 @@ pme_slice_eco,timed_endpoints,26481
 pme_slice_eco,wire_length_um,875236
 pme_top,bench_latency_cycles,14
 pme_top,bench_payload_gbps,68.016
-pme_top,cell_area_um2,4037.33
+pme_top,cell_area_um2,4042.95
 pme_top,core_area_um2,518322
 pme_top,die_area_um2,521529
 pme_top,excepted_endpoints,72
 pme_top,exceptions,3
-pme_top,hold_slack_ns,0.010979
+pme_top,hold_slack_ns,0.008767
 pme_top,max_delays_ns,1.882
 pme_top,period_ns,0.941
-pme_top,power_mw,899.411
-pme_top,setup_slack_ns,0.023468
+pme_top,power_mw,899.408
+pme_top,setup_slack_ns,0.021734
 pme_top,synth_cells,13064
 pme_top,timed_endpoints,22987
-pme_top,wire_length_um,1.00386e+06
+pme_top,wire_length_um,1.00129e+06
 pme_top_eco,bench_latency_cycles,14
 pme_top_eco,bench_payload_gbps,68.016
 pme_top_eco,cell_area_um2,4053.97
