@@ -44,6 +44,12 @@ after routing.
    * - ``handoff-selftest``
      - The hand-off manifest on a folder with a missing and an empty file
      - The manifest refuses the folder and names both files
+   * - ``bench-fault-selftest``
+     - The testbench's core reset run on three copies of the RTL, each
+       with one gearbox error pulse that keeps its value through a core
+       reset (``tests/cases/gearbox_error_*_no_reset.patch``)
+     - Each run ends in ``BENCH FAIL`` and names its counter
+       (``ERR_SOP``, ``ERR_KEEP`` or ``ERR_EMPTY``)
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +144,9 @@ worst path of each side go to ``build/checks/flat/reports/``.
 The parasitics are the router's own. Sign-off's extraction puts the
 coupling of a long straight wire at one end and reads the top's longest
 nets slower (runs/eco-top-01), so the flat figures are optimistic on them.
-On pnr-top-13 flat timing reads hold +2.6 ps at FF on a path from a slice
-into the merge where the top alone reads +0.8 ps on the same extraction
-(runs/pnr-top-13).
+On pnr-top-14 flat timing reads hold +2.5 ps at FF on a path from a slice
+into the merge where the top alone reads +0.7 ps on the same extraction
+(runs/pnr-top-14).
 
 A run without extracted SPEF never passes. At ``CHECK_STAGE=placed`` the
 check first estimates each level's parasitics from its placed DEF
@@ -160,6 +166,14 @@ input delay to 9.9 ns in a copy of the shift constraints
 (``tests/cases/pme_top_shift_scan_late.sed``) and passes only when setup
 fails from ``scan_en``, as it did at -2,415.8 ps on pnr-top-12 (own check
 2026-12-22T04:53Z).
+
+The self-test ``bench-fault-selftest`` patches a copy of the RTL under
+``build/bench_fault/``, builds the bench on it with Verilator without
+optimization, and runs ``+test=dr7_core_reset,reset_error_pulse``. A build
+failure, a time-out or ``BENCH PASS`` fails it. On 24 December 2026 each of
+the three faults ended in ``BENCH FAIL`` at the first reset offset of the
+sweep, in about five minutes a fault with four jobs. ``make signoff`` runs
+it with the other self-tests, and CI does not.
 
 Recording the figures
 ---------------------

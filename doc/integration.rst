@@ -6,8 +6,8 @@ kit and timed from SS (0.63 V, 100 C) to FF. The block holds the payload
 path, the merge and the register port in a band along its south edge, and
 eight copies of the hardened slice ``pme_slice`` above it, each with 16
 ``fakeram_256x128`` macros. Unless a figure names another run, it belongs
-to the layouts that ``make`` builds from commit 7490cd4 on, the slice of
-run record pnr-slice-09 and the top of pnr-top-13. Run records are in
+to the layouts that ``make`` builds from commit 3133e9e on, the slice of
+run record pnr-slice-09 and the top of pnr-top-14. Run records are in
 ``runs/``.
 
 Floorplan
@@ -27,7 +27,7 @@ Floorplan
    * - ``pme_top``
      - 807.410 x 645.928 um (1.25:1)
      - (1.080, 1.080) to (806.328, 644.760) um
-     - ``flow/top/floorplan.tcl``, the DEF of pnr-top-13
+     - ``flow/top/floorplan.tcl``, the DEF of pnr-top-14
    * - ``pme_slice``
      - 259.416 x 191.160 um
      - 259.416 x 190.080 um, 704 rows
@@ -78,14 +78,14 @@ The top's synthesized cells are all fenced into the band, below
 y = 44.010 um. The channels hold only the repeaters that the repairs add
 (``flow/top/regions.tcl``). The northeast cell holds no slice. It is
 filled with decoupling cells around the keep-out (the Tiznit-PME
-specification, section Instances), 143,681 of them on pnr-top-13 (its final
+specification, section Instances), 143,681 of them on pnr-top-14 (its final
 stage's log).
 
 The keep-out is reserved for the chip's sensor and process monitor. It
 takes 80 x 80 um in the northeast corner of the die, from (727.410, 565.928)
 to (807.410, 645.928) um. It holds a placement blockage and routing
 obstructions on M1 to M7 (``flow/top/keepout.tcl``, and the blockages of
-the DEF of pnr-top-13). Only the block's M8 and M9 supply straps cross it.
+the DEF of pnr-top-14). Only the block's M8 and M9 supply straps cross it.
 
 The top routes its signals on M2 to M7 and its clock trees on M4 to M7.
 The slice routes on M2 to M6, and its abstract obstructs M1 to M6 over its
@@ -232,8 +232,7 @@ The static drop limit of 3% on each rail is shared as 1% inside a slice and
 2% from the bumps to the slice pins. The top's analysis takes each slice at
 the power of the slice's own sign-off, 111.2 mW with 103.8 mW in its macros
 (signoff-pme_slice-08), and the whole block at 899.4 mW
-(signoff-pme_top-11-partial, the top's levels, power and IR checks on
-pnr-top-13).
+(signoff-pme_top-12).
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +251,7 @@ pnr-top-13).
      - 2%
      - 1.64%
      - 1.71%
-     - signoff-pme_top-11-partial on pnr-top-13
+     - signoff-pme_top-12 on pnr-top-14
 
 Both rails of the top drop most near the middle of ``u_slice1``, at
 x = 403.596 um and y = 343.0 to 343.4 um. Together the two levels drop 2.27% on VDD and 2.33% on
@@ -317,14 +316,14 @@ their view.
      - ``clk_core``, top's 3,255 registers
      - ``clk_core``, slices' registers
      - ``clk_axi``, 98 registers
-   * - pnr-top-13, final stage's clock report
+   * - pnr-top-14, final stage's clock report
      - SS
-     - 790.6 ps (728.2 to 858.8)
+     - 790.7 ps (728.4 to 859.1)
      - 738.5 ps
      - 746.9 ps
-   * - pnr-top-13, final stage's clock report
+   * - pnr-top-14, final stage's clock report
      - FF
-     - 502.4 ps (458.0 to 553.7)
+     - 502.4 ps (458.1 to 553.8)
      - 463.1 ps
      - 440.7 ps
    * - signoff-pme_top-09, on pnr-top-12
@@ -344,10 +343,10 @@ their view.
      - 442.3 ps
 
 Inside the block the ``clk_axi`` tree reaches its registers 43.7 ps (SS) and
-61.7 ps (FF) before the ``clk_core`` registers' mean on pnr-top-13. That
+61.7 ps (FF) before the ``clk_core`` registers' mean on pnr-top-14. That
 phase is timed inside the block and asks nothing of you. Sign-off measured
-43.1 ps of clock skew at the top of pnr-top-12 (signoff-pme_top-09), and
-signoff-pme_top-10 on pnr-top-13 reported no latency or skew figure. A slice's own tree
+34.2 ps of clock skew at the top of pnr-top-14 (signoff-pme_top-12) and
+43.1 ps on pnr-top-12 (signoff-pme_top-09). A slice's own tree
 adds 291.1 ps at SS, 223.2 ps at TT and 184.9 ps at FF from its clock pin
 (signoff-pme_slice-08).
 
@@ -392,10 +391,10 @@ Scan
 The block has full scan in 72 chains. Scan insertion swaps each flop for its
 scan twin and adds no lockup latch. Because each scan flop inverts, a chain
 of odd length returns the complement of what it was given. The scan-shift
-check on the final netlists of pnr-slice-09 and pnr-top-13 passed every
+check on the final netlists of pnr-slice-09 and pnr-top-14 passed every
 chain and shifted all 38,281 scan flops (``runs/own_checks.csv``, run
-2026-12-23T01:58Z). It has not been run on the ECO'd slice of
-eco-slice-02.
+2026-12-24T20:34Z), and so did the check on the ECO'd layouts of
+eco-slice-02 and eco-top-04 (run 2026-12-24T21:14Z).
 
 .. list-table::
    :header-rows: 1
@@ -444,11 +443,11 @@ A load takes 546 shift cycles, 5.46 us at 100 MHz.
 ``scan_en`` is also the test enable of the clock gates, which pass the clock
 while it is high. It must settle between the last shift edge and the
 capture edge. With 4,000 ps outside the port, the flat check's worst setup
-from ``scan_en`` is +3,487.8 ps at SS, into
-``u_slice6/u_match.flag_multi[3]`` (own check of 2026-12-23T01:58Z). The
+from ``scan_en`` is +3,488.7 ps at SS, into
+``u_slice6/u_match.flag_multi[3]`` (own check of 2026-12-24T20:34Z). The
 slice's own sign-off reads 4.63 ns of slack from its ``scan_en`` pin
 (signoff-pme_slice-08). Your test timing must therefore bring ``scan_en``
-to the top's port at least 10,000 - 4,000 - 3,488 = about 2,510 ps before
+to the top's port at least 10,000 - 4,000 - 3,489 = about 2,510 ps before
 the capture edge.
 
 Hand-off
@@ -608,43 +607,43 @@ To check the block in your chip as its sign-off does, do both of these:
   session mix the clock latencies (Own checks, section Flat timing). This
   is the only timing of the derate inside the slices.
 
-The slice passes its whole sign-off (signoff-pme_slice-08, and -09 on its
-present GDS). The top's whole run on pnr-top-13 (signoff-pme_top-10) passes
-every timing check and fails only its levels check, which passed in a
-later partial run, as listed under `Open items`_. These are the figures
-that your timing should reproduce:
+The slice passes its whole sign-off (signoff-pme_slice-08, and -09 and -10
+on its GDS written again), and so does the top (signoff-pme_top-12 on
+pnr-top-14). These are the figures that your timing should reproduce:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Slice, signoff-pme_slice-08
-     - Top, signoff-pme_top-10
-     - Flat, own check of 2026-12-23T01:58Z
+     - Top, signoff-pme_top-12
+     - Flat, own check of 2026-12-24T20:34Z
    * - Setup, ``func``, SS
      - +16.0 ps
-     - +22.2 ps
+     - +21.7 ps
      - +21.4 ps
    * - Hold, ``func``, FF
      - +9.8 ps
      - +8.8 ps
-     - +2.6 ps (+5.5 ps at SS)
+     - +2.5 ps (+6.7 ps at SS)
    * - Setup, ``shift``, SS
      - +4.63 ns, from ``scan_en``
      - +3.45 ns, from ``scan_en``
      - +3.49 ns, from ``scan_en``
    * - Slew at SS, limit 320 ps
      - 300.6 ps, met
-     - 313.9 ps, met
+     - 274.4 ps, met
      - not checked
 
 The flat check reads the router's SPEF of each level, and sign-off's own
 extraction reads the top's long nets slower (see the ECO results below).
-The flat check's worst hold at FF, +2.6 ps from ``u_slice1/progress_beat[5]``
+The flat check's worst hold at FF, +2.5 ps from ``u_slice1/progress_beat[5]``
 to ``u_merge.capture_progress_beat[15]``, is a path that the top's final
 stage made faster after its hold repair, by upsizing a driver across
-``u_slice0`` for slew (runs/pnr-top-13). The top alone reads +0.8 ps on it
-with the router's extraction and +9.6 ps at sign-off.
+``u_slice0`` for slew (runs/pnr-top-14). The top alone reads +0.7 ps on it
+with the router's extraction, and sign-off's worst hold at FF is +8.8 ps on
+a neighbouring bit (``u_slice1/progress_beat[2]`` to
+``u_merge.capture_progress_beat[12]``).
 
 Open items
 ----------
@@ -664,10 +663,10 @@ Open items
      - +20 ps, first closure
      - signoff-pme_slice-08, pnr-slice-09
    * - Flat hold at FF
-     - +2.6 ps (``u_slice1/progress_beat[5]`` to
+     - +2.5 ps (``u_slice1/progress_beat[5]`` to
        ``u_merge.capture_progress_beat[15]``), see `Timing views`_
      - +5 ps, first closure
-     - own check of 2026-12-23T01:58Z
+     - own check of 2026-12-24T20:34Z
    * - Slice's control mutant 100
      - Survives sign-off's mutant check. It holds the macros' enable at 1
        in the replay branch (``rtl/pme_slice_issue.sv`` line 82). The
@@ -675,14 +674,13 @@ Open items
        ``scan_en`` low. With ``scan_en`` free it is undecided
      - caught or proved equivalent
      - signoff-pme_slice-08, ``make proof-slice-issue``
-   * - Top's whole run
-     - Every check passes on pnr-top-13, but in two runs: 29 checks of the
-       whole run, whose levels check failed because the slice's GDS had
-       been written again and no slice run had judged that copy, and then
-       levels, power and IR alone. No whole run of pnr-top-13 ends in
-       SIGNOFF PASS
+   * - Whole runs of the ECO'd levels
+     - The ECO'd slice's present GDS and the ECO'd top of eco-top-04 have
+       no whole run. Sign-off's slack and electrical checks pass on
+       eco-top-04
      - SIGNOFF PASS
-     - signoff-pme_top-10, signoff-pme_top-11-partial
+     - eco-top-04; signoff-pme_slice_eco-02 and signoff-pme_top_eco-01 on
+       the earlier copies
    * - Release
      - No ``make signoff`` run from a clean checkout has been made, so
        release 1.0 and its tag do not exist yet
@@ -799,8 +797,8 @@ ECO results
 
 ``make eco`` runs the ECO on the layouts that ``make`` builds and writes
 each level to ``build/eco/``. The slice's figures below are those of
-eco-slice-02 on pnr-slice-09, and the top's those of eco-top-03 on
-pnr-top-13. Neither level held a banned cell, so no cell was replaced, and
+eco-slice-02 on pnr-slice-09, and the top's those of eco-top-04 on
+pnr-top-14. Neither level held a banned cell, so no cell was replaced, and
 the whole cost was the raised capacitance. The slice's repairs aim at 15 ps
 of setup, because sign-off reads the ECO'd slice about 5 ps under the
 router.
@@ -810,39 +808,41 @@ router.
 
    * - Figure
      - Slice, eco-slice-02
-     - Top, eco-top-03
+     - Top, eco-top-04
    * - Setup at SS before the ECO, router
      - -17.3 ps on 14 ends
-     - -23.2 ps on 7 ends
+     - -21.9 ps on 6 ends
    * - Setup at SS after the ECO, router
      - +9.8 ps
-     - +11.6 ps (router's extraction)
+     - +10.8 ps (router's extraction)
    * - Setup at SS after the ECO, sign-off's slack check
      - +8.5 ps (``u_match.clear_low[2]`` to ``u_match.clear_high[7]``)
-     - +5.8 ps (``u_registers.cfg_wdata[182]`` to ``u_slice6``)
+     - +6.2 ps (``u_registers.cfg_wdata[182]`` to ``u_slice6``)
    * - Hold at FF after the ECO, sign-off's slack check
      - +9.9 ps
-     - +4.0 ps (``u_axi_slave.request_wdata[8]`` to
-       ``u_registers.pending[7]``)
+     - +7.0 ps (``u_axi_slave.request_strobe[3]`` to
+       ``u_registers.staging[252]``)
    * - Slew at SS, limit 320 ps, sign-off's electrical check
      - 318.7 ps, met
      - 285.8 ps at ``broadcast_134_column1_channel/A``, met
    * - Cells added, resized, swapped to SLVT
      - 105, 531, 460
-     - 163 (and 1 removed), 67, 13
-   * - SLVT share, banned cells (own check 2026-12-23T07:10Z)
+     - 187 (and 1 removed), 87, 11
+   * - SLVT share, banned cells (own check 2026-12-24T21:14Z)
      - 19.5%, none of 54
      - 25.3%, none of 54
    * - Whole sign-off
-     - SIGNOFF PASS, signoff-pme_slice_eco-02
-     - SIGNOFF PASS, 31 checks, signoff-pme_top_eco-01
+     - SIGNOFF PASS, signoff-pme_slice_eco-02, on an earlier copy of the
+       same GDS
+     - none on eco-top-04; SIGNOFF PASS, 31 checks, signoff-pme_top_eco-01
+       on eco-top-03
 
-The own checks on the ECO'd layouts (``make own-checks-eco``, 2026-12-23T07:10Z)
+The own checks on the ECO'd layouts (``make own-checks-eco``, 2026-12-24T21:14Z)
 shift every chain of both levels and time the ECO'd block flat on the
 derived kit with the router's extraction: +9.0 ps of setup at SS
-(``reset_core_q`` to ``u_axi_slave.axi_rdata[4]``) and +10.0 ps of hold at
-FF; in the shift mode ``scan_en`` keeps +3,412.9 ps and ``scan_in``
-+4,876.5 ps of setup at SS into the slices, and ``scan_in`` +12.5 ps of
+(``reset_core_q`` to ``u_axi_slave.axi_rdata[0]``) and +10.0 ps of hold at
+FF. In the shift mode ``scan_en`` keeps +3,413.4 ps and ``scan_in``
++4,877.0 ps of setup at SS into the slices, and ``scan_in`` +13.1 ps of
 hold at FF.
 
 Sign-off's extraction puts the coupling capacitance of a long straight wire
@@ -850,8 +850,9 @@ at one end of a single resistor, where the router spreads it along the
 wire, so sign-off reads the far ends of the top's longest nets slower than
 the router. The ECO stage therefore times its last steps on sign-off's
 extraction, and gives every net that it reads over 290 ps of slew twice the
-M7 width and three times its spacing. On pnr-top-13 it widened 13 nets, and
-no pin is left over the slew limit. It then takes out the hold buffers on
+M7 width and three times its spacing, as the first closure's final stage
+does. On pnr-top-14, whose final stage had widened 13 nets, it widened 2
+more, and no pin is left over the slew limit. It then takes out the hold buffers on
 paths under its 5 ps goal whose outputs keep 30 ps of hold, which was one
 buffer at the end of ``reset_core_q`` to ``u_axi_slave.axi_rdata[19]``. The
 ECO'd top's SPEF comes from the router's extraction, so expect its views to
