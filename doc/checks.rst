@@ -334,4 +334,10 @@ ran from 10:03 UTC on 23 December 2026 in a clean clone with an empty
 HOME. For its first four minutes the last, single-threaded check of a
 whole sign-off of the ECO'd top shared the machine; the rest ran alone. It passed every step in 1,719 s (28:39): the function checks
 took 1,719 s, ``proofs-slice`` 1,103 s, ``proofs`` 55 s, ``early-top``
-126 s, ``place-slice`` 76 s and ``early-slice`` 204 s.
+126 s, ``place-slice`` 76 s and ``early-slice`` 204 s. A seventh, of
+commit e740916 (the bench with ``reset_error_pulse``), ran from 21:50 UTC
+on 24 December 2026 in a clean clone with an empty HOME, beside a whole
+sign-off of the ECO'd slice on four jobs. It passed every step in 984 s
+(16:24): the function checks took 984 s, ``proofs-slice`` 758 s,
+``proofs`` 34 s, ``early-top`` 75 s, ``place-slice`` 40 s and
+``early-slice`` 139 s.
