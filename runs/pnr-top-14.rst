@@ -52,6 +52,12 @@ with an error if any pin reads over the kit's 320 ps. The stage ran at
    final: setup 26.7 ps, hold 0.7 ps after the swap
    final: no pin over 320 ps of slew at sign-off's extraction
 
+The stop was seen to act on a bad input: the same selection of pins over
+320 ps, run in a separate session on the stage's copy of the layout before
+the widening and its extraction (``final_crossing_signoff.def`` and
+``.spef``), lists exactly the two pins that sign-off failed, at 468.3 and
+375.6 ps, so the stage would have stopped there.
+
 Sign-off's extraction of the 13 nets, read in the layout tool's timer:
 
 .. list-table::
