@@ -674,13 +674,11 @@ Open items
        ``scan_en`` low. With ``scan_en`` free it is undecided
      - caught or proved equivalent
      - signoff-pme_slice-08, ``make proof-slice-issue``
-   * - Whole runs of the ECO'd levels
-     - The ECO'd slice's present GDS and the ECO'd top of eco-top-04 have
-       no whole run. Sign-off's slack and electrical checks pass on
-       eco-top-04
+   * - Whole run of the ECO'd top
+     - The ECO'd top of eco-top-04 has no whole run. Sign-off's slack and
+       electrical checks pass on it
      - SIGNOFF PASS
-     - eco-top-04; signoff-pme_slice_eco-02 and signoff-pme_top_eco-01 on
-       the earlier copies
+     - eco-top-04; signoff-pme_top_eco-01 on eco-top-03
    * - Release
      - No ``make signoff`` run from a clean checkout has been made, so
        release 1.0 and its tag do not exist yet
@@ -832,8 +830,7 @@ router.
      - 19.5%, none of 54
      - 25.3%, none of 54
    * - Whole sign-off
-     - SIGNOFF PASS, signoff-pme_slice_eco-02, on an earlier copy of the
-       same GDS
+     - SIGNOFF PASS, signoff-pme_slice_eco-02 and -03
      - none on eco-top-04; SIGNOFF PASS, 31 checks, signoff-pme_top_eco-01
        on eco-top-03
 
