@@ -15,24 +15,35 @@ proc signoff_parasitics {name corners} {
   }
 }
 
-# Return the nets that carry a pin over the slew threshold on the wires at hand, in ps
+# Return the worst input pin of a net's cells and its slew on the wires at hand, in ps
+proc net_worst_slew {net} {
+  set worst 0.0
+  set worst_name ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_name $name
+    }
+  }
+  return [list $worst_name $worst]
+}
+
+# Return the routed signal nets with a pin over the slew threshold, in ps
 proc slew_nets {threshold} {
-  set block [ord::get_db_block]
   set found {}
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      set name [string map {[ \[ ] \]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-      set pin [get_pins -quiet $name]
-      if {$pin ne "" && [get_property $pin slew_max] > $threshold} {
-        lappend found $net
-        break
-      }
+    if {[lindex [net_worst_slew $net] 1] > $threshold} {
+      lappend found $net
     }
   }
   return $found
@@ -42,22 +53,8 @@ proc slew_nets {threshold} {
 proc slew_pins {nets} {
   set lines {}
   foreach net $nets {
-    set worst 0.0
-    set worst_name ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
-      if {$pin eq ""} continue
-      set slew [get_property $pin slew_max]
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_name $name
-      }
-    }
-    lappend lines [format "%s %.1f ps (net %s)" $worst_name $worst [$net getName]]
+    lassign [net_worst_slew $net] name slew
+    lappend lines [format "%s %.1f ps (net %s)" $name $slew [$net getName]]
   }
   return $lines
 }
