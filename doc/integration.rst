@@ -674,11 +674,6 @@ Open items
        ``scan_en`` low. With ``scan_en`` free it is undecided
      - caught or proved equivalent
      - signoff-pme_slice-08, ``make proof-slice-issue``
-   * - Whole run of the ECO'd top
-     - The ECO'd top of eco-top-04 has no whole run. Sign-off's slack and
-       electrical checks pass on it
-     - SIGNOFF PASS
-     - eco-top-04; signoff-pme_top_eco-01 on eco-top-03
    * - Release
      - No ``make signoff`` run from a clean checkout has been made, so
        release 1.0 and its tag do not exist yet
@@ -831,8 +826,7 @@ router.
      - 25.3%, none of 54
    * - Whole sign-off
      - SIGNOFF PASS, signoff-pme_slice_eco-02 and -03
-     - none on eco-top-04; SIGNOFF PASS, 31 checks, signoff-pme_top_eco-01
-       on eco-top-03
+     - SIGNOFF PASS, 31 checks, signoff-pme_top_eco-02
 
 The own checks on the ECO'd layouts (``make own-checks-eco``, 2026-12-24T21:14Z)
 shift every chain of both levels and time the ECO'd block flat on the

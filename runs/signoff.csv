@@ -44,16 +44,16 @@ pme_top,timed_endpoints,22987
 pme_top,wire_length_um,1.00129e+06
 pme_top_eco,bench_latency_cycles,14
 pme_top_eco,bench_payload_gbps,68.016
-pme_top_eco,cell_area_um2,4053.97
+pme_top_eco,cell_area_um2,4057.41
 pme_top_eco,core_area_um2,518322
 pme_top_eco,die_area_um2,521529
 pme_top_eco,excepted_endpoints,72
 pme_top_eco,exceptions,3
-pme_top_eco,hold_slack_ns,0.004004
+pme_top_eco,hold_slack_ns,0.006991
 pme_top_eco,max_delays_ns,1.882
 pme_top_eco,period_ns,0.941
-pme_top_eco,power_mw,900.816
-pme_top_eco,setup_slack_ns,0.005782
+pme_top_eco,power_mw,900.813
+pme_top_eco,setup_slack_ns,0.006168
 pme_top_eco,synth_cells,13064
 pme_top_eco,timed_endpoints,22987
-pme_top_eco,wire_length_um,1.00176e+06
+pme_top_eco,wire_length_um,1.00131e+06
