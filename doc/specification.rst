@@ -366,11 +366,11 @@ sign-offs (signoff-pme_slice-08 to -10), the top's (signoff-pme_top-09 to
 -12), the layouts of pnr-slice-09 and pnr-top-12 to -14, and the kit
 update's ECO on them (eco-slice-02, eco-top-03 and eco-top-04) with its
 sign-offs (signoff-pme_slice_eco-02 and -03, signoff-pme_top_eco-01 and
--02) ran on it. From here an RTL change needs a reason from a report, a review finding or a failing test, named in
-its commit. The die that the slices' 53% start utilization gives for the
-top is 807.4 x 645.9 um (0.522 mm\ :sup:`2`), derived under Top outline
-below, and the engine's planned size is 358,655 instances, derived under Instances
-below.
+-02) ran on it. From here an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit. The die that the
+slices' 53% start utilization gives for the top is 807.4 x 645.9 um (0.522
+mm\ :sup:`2`), derived under Top outline below, and the engine's planned
+size is 358,655 instances, derived under Instances below.
 
 Sizes and margins
 -----------------
